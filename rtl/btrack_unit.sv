@@ -18,6 +18,7 @@ module btrack_unit
   output logic [15:0]                 bt_gate,
   output logic [15:0]                 bt_gate_next,
   output logic                        cordic_req,
+  output logic                        cordic_busy,
   output logic signed [31:0]          cordic_x, cordic_y,
   output logic [1:0]                  cordic_tag,
   input  logic                        cordic_res_valid,
@@ -529,5 +530,11 @@ module btrack_unit
 
   assign busy = (started & ~gate_closed) | (|(done & ~sent & found)) | result_wait
               | cordic_req | product_valid | upper_valid | bt_valid | (outstanding != 3'd0);
+
+  // The shared CORDIC needs the estimator's clock from a request until its
+  // result has left the upper stage here. Both terms are register outputs,
+  // so the estimator's clock gate, which is clocked ahead of the flops that
+  // it feeds, takes no logic from this unit.
+  assign cordic_busy = cordic_req | (outstanding != 3'd0);
 
 endmodule

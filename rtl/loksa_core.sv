@@ -469,6 +469,7 @@ module loksa_core
   logic                bt_clk;
   logic                bt_busy;
   logic                bt_cordic_req;
+  logic                bt_cordic_busy;
   logic signed [31:0]  bt_cordic_x;
   logic signed [31:0]  bt_cordic_y;
   logic [1:0]          bt_cordic_tag;
@@ -503,6 +504,7 @@ module loksa_core
     .bt_gate          (bt_gate),
     .bt_gate_next     (bt_gate_next),
     .cordic_req       (bt_cordic_req),
+    .cordic_busy      (bt_cordic_busy),
     .cordic_x         (bt_cordic_x),
     .cordic_y         (bt_cordic_y),
     .cordic_tag       (bt_cordic_tag),
@@ -531,10 +533,11 @@ module loksa_core
   logic [3:0][7:0]   cell_amp;
   logic              cell_ready;
 
-  // The bottom track shares the estimator's CORDIC, so its activity opens this gate too
+  // The bottom track shares the estimator's CORDIC, so its requests and the
+  // results in flight open this gate too. Every term is a register output.
   clock_gate u_est_cg (
     .clk     (clk),
-    .en      (~rst_n | est_start | est_busy | bt_busy),
+    .en      (~rst_n | est_start | est_busy | bt_cordic_busy),
     .test_en (scan_en),
     .gclk    (est_clk)
   );
