@@ -23,7 +23,7 @@ DIE_SIZE         = $(shell awk '/^DIEAREA/ {printf "%.3f", $$7 / 1000}' $(FLOW_B
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish gds backend_checks
+.PHONY: cts route eco finish gds backend_checks
 
 cts: stitch
 	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/hold_shift.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_RUN) flow/cts.tcl && $(BACKEND_RUN) flow/hold_shift.tcl,$(FLOW_BUILD)/cts.odb)
@@ -31,8 +31,11 @@ cts: stitch
 route: cts
 	$(call run_stage,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/route.tcl,$(FLOW_BUILD)/route.odb)
 
-finish: route
-	$(call run_stage,finish,$(FLOW_BUILD)/route.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)
+eco: route
+	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(KIT_SCRIPT) $(FUNC_SDC),ECO_STEP=extract $(BACKEND_RUN) flow/eco.tcl && ECO_STEP=repair $(BACKEND_RUN) flow/eco.tcl,$(FLOW_BUILD)/eco.odb)
+
+finish: eco
+	$(call run_stage,finish,$(FLOW_BUILD)/eco.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
 # The seal ring comes from the kit's own PCell, which needs its KLayout
 # technology; the stream and the fill need only the layer map.

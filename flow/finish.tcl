@@ -8,7 +8,7 @@ set build   $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $build/eco.odb
 kit_dont_use
 source $platform/setRC.tcl
 set ::clock_tree_built 1

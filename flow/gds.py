@@ -126,15 +126,22 @@ def um(value):
     return int(round(value / layout.dbu))
 
 
-def fill(name, shapes, room, pitch):
-    """Fill room with a lattice of cells that hold the given shapes; the
-    area of the first shape's layer comes back in um2."""
+def fill(name, shapes, room, pitch, margin=None):
+    """Fill room with a lattice of cells that hold the given shapes. With a
+    margin, the part of room that the lattice left, kept that far from its
+    cells, comes back for a further pass."""
     cell = layout.create_cell(name)
     for layer, datatype, box in shapes:
         cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(*[um(value) for value in box]))
     footprint = pya.Box(0, 0, um(pitch[0]), um(pitch[1]))
-    top.fill_region(room, cell.cell_index(), footprint, pya.Point(0, 0))
-    layer, datatype = shapes[0][0], shapes[0][1]
+    left = pya.Region() if margin is not None else None
+    spacing = pya.Vector(um(margin[0]), um(margin[1])) if margin is not None else pya.Vector(0, 0)
+    top.fill_region(room, cell.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                    pya.Vector(0, footprint.height()), pya.Point(0, 0), left, spacing)
+    return left
+
+
+def layer_area(layer, datatype):
     return pya.Region(top.begin_shapes_rec(layout.layer(layer, datatype))).area() * layout.dbu ** 2
 
 
@@ -146,26 +153,60 @@ report = []
 
 # One tile holds an Activ square and a GatPoly bar, 1.1 um apart inside the
 # tile and across to the next one (AFil.c, GFil.d); both stay 1.1 um from
-# every cell outline (AFil.d, GFil.e).
+# every cell outline (AFil.d, GFil.e). The bar is 4.2 um wide, so bars of
+# neighbouring tiles stand 0.8 um apart (GFil.c): a first fill with 3.8 um
+# bars left GatPoly at 14.2% of the die against the 15% of GFil.g. What the
+# tiles leave, 1.1 um clear of them, takes bars of GatPoly alone.
 room = frame - outlines.sized(um(1.1)) - hard_outlines.sized(um(1.1))
-count = fill("loksa_fill_activ", [(1, 22, (0.6, 0.0, 4.4, 3.8)), (5, 22, (0.6, 4.9, 4.4, 6.3))], room, (5.0, 7.4))
-report.append(("Activ", count))
-note(f"Activ fill: {count:.0f} um2")
+left = fill("loksa_fill_activ", [(1, 22, (0.6, 0.0, 4.4, 3.8)), (5, 22, (0.4, 4.9, 4.6, 6.8))], room, (5.0, 7.9),
+            margin=(1.1, 1.1))
+fill("loksa_fill_poly", [(5, 22, (0.0, 0.0, 4.2, 1.4))], left, (5.0, 2.2))
+report.append(("Activ", layer_area(1, 22)))
+report.append(("GatPoly", layer_area(5, 22)))
+note(f"Activ fill: {report[-2][1]:.0f} um2, GatPoly fill: {report[-1][1]:.0f} um2")
 
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 
 # Squares 0.42 um from drawn metal (MFil.c) and clear of macros and pads on
-# Metal1 to Metal5. Metal1 and Metal2 get larger ones: a first run of the
-# density deck left both just under 35%, and Metal3 to Metal5 near 50%.
+# Metal1 to Metal4. The SRAMs draw nothing on Metal5, so Metal5 fill runs
+# over them too, and the pad ring's filler and corner cells draw nothing on
+# Metal2, which is filled there too. Large squares come first; what they
+# leave, 0.42 um clear of them, takes 2 um squares, then 1 um strips 5 um
+# long along the layer's routing direction (the width of 1 um is MFil.a1's
+# least, the length MFil.a2's most), then 1 um squares. With the large
+# squares alone, a first GDS had Metal2 at 29.5% of the die (35% is the
+# least, Mn.j) and 800 um windows of the routed core at 14 to 24% on Metal2
+# to Metal5 (25%, MFil.h), since routed areas leave no room for a 4 um square.
 lattices = {1: (4.0, 5.0), 2: (4.0, 5.0), 3: (3.0, 4.2), 4: (3.0, 4.2), 5: (3.0, 4.2)}
+vertical = {1: False, 2: True, 3: False, 4: True, 5: False}
+def outlines_but(prefixes):
+    """Macro and pad outlines, leaving out the masters named by prefix."""
+    region = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell_index in hard_cells and not layout.cell(instance.cell_index).name.startswith(prefixes):
+            region.insert(instance.bbox())
+    return region.merged()
+
+
+keep_outs = {level: hard_outlines for level in lattices}
+keep_outs[2] = outlines_but(("sg13g2_Filler", "sg13g2_Corner"))
+keep_outs[5] = outlines_but(("RM_IHPSG13",))
 for level, (layer, pin) in enumerate([(8, 2), (10, 2), (30, 2), (50, 2), (67, 2)], start=1):
     metal = drawn(layer, 0) + drawn(layer, pin)
-    room = frame - metal.sized(um(0.42)) - hard_outlines.sized(um(0.42))
+    room = frame - metal.sized(um(0.42)) - keep_outs[level].sized(um(0.42))
     size, pitch = lattices[level]
     margin = (pitch - size) / 2
-    count = fill(f"loksa_fill_metal{level}", [(layer, 22, (margin, margin, margin + size, margin + size))], room, (pitch, pitch))
+    left = fill(f"loksa_fill_metal{level}", [(layer, 22, (margin, margin, margin + size, margin + size))], room,
+                (pitch, pitch), margin=(max(0.0, 0.42 - margin),) * 2)
+    # A small shape sits at its footprint's lower left corner, so the next
+    # pass keeps 0.42 um from the footprints.
+    strip = (1.0, 5.0) if vertical[level] else (5.0, 1.0)
+    for step, (width, height) in enumerate(((2.0, 2.0), strip, (1.0, 1.0)), start=1):
+        left = fill(f"loksa_fill_metal{level}_{step}", [(layer, 22, (0.0, 0.0, width, height))], left,
+                    (width + 0.42, height + 0.42), margin=(0.42, 0.42))
+    count = layer_area(layer, 22)
     report.append((f"Metal{level}", count))
     note(f"Metal{level} fill: {count:.0f} um2")
 
@@ -174,7 +215,8 @@ for level, (layer, pin) in enumerate([(8, 2), (10, 2), (30, 2), (50, 2), (67, 2)
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     metal = drawn(layer, 0) + drawn(layer, 2)
     room = frame - metal.sized(um(3.0)) - hard_outlines.sized(um(3.0))
-    count = fill(f"loksa_fill_{name.lower()}", [(layer, 22, (1.5, 1.5, 7.5, 7.5))], room, (9.0, 9.0))
+    fill(f"loksa_fill_{name.lower()}", [(layer, 22, (1.5, 1.5, 7.5, 7.5))], room, (9.0, 9.0))
+    count = layer_area(layer, 22)
     report.append((name, count))
     note(f"{name} fill: {count:.0f} um2")
 

@@ -1,0 +1,122 @@
+# ============================================================================
+# eco.tcl            hold repair on the routed, extracted database
+# ============================================================================
+
+# The trees are balanced and hold is repaired on placement and global-route
+# estimates; routing moves arrivals by tenths of a nanosecond. This stage
+# extracts the routed database, repairs what is still negative, and routes
+# only the nets that the repair changed. With nothing negative it passes the
+# database on unchanged. Setup misses are reported and left to the stages
+# before routing.
+#
+# Extraction drops the router's patches from the wires in memory, so it runs
+# in a session of its own (ECO_STEP=extract) ahead of the repair
+# (ECO_STEP=repair), which reads the database afresh and the SPEF.
+
+source flow/kit.tcl
+
+set build   $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/route.odb
+kit_dont_use
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+
+# A net's signature: its pins and where their cells stand. A net whose
+# signature changes loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    foreach term [$net getBTerms] { lappend pins [$term getName] }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed database
+# ----------------------------------------------------------------------------
+
+file mkdir $build/eco
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco/routed.spef
+  exit
+}
+
+# As in the finishing stage, the timer reads the SPEF back from its file.
+read_spef $build/eco/routed.spef
+report_slack "routed"
+
+set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
+report_checks -path_delay min -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_hold_before.txt
+report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_setup_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair and incremental routing
+# ----------------------------------------------------------------------------
+
+set changed 0
+# Setup is repaired ahead of routing only: setup moves here rebuild nets
+# from global routes, which a routed database read afresh does not hold
+# (RSZ-0074 on a first trial).
+if {$hold_slack < 0.0} {
+  set before [net_signatures]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.03 -verbose
+  detailed_placement
+  check_placement -verbose
+  set after [net_signatures]
+  foreach name [dict keys $after] {
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "ECO: $changed nets changed and lose their wires"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+
+  set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $reports/eco_antennas.txt]} break
+    remove_fillers
+    set repaired [repair_antennas sg13g2_antennanp -iterations 1]
+    filler_placement $fill_cells
+    if {!$repaired} break
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} { error "nets are left without a detailed route" }
+}
+puts "ECO nets changed: $changed"
+
+write_db $build/eco.odb
