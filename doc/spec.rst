@@ -184,8 +184,18 @@ domains are timed too. Otherwise they would be timed in no mode.
 
 The lanes, the estimator, the transform and the bottom track have clock gates
 (``clock_gate``), whose test enable is SCAN_EN. A lane's gate stays open from
-its window opening until its pipeline has drained. The ping sequencer and the
-register file are not gated. The sample and SPI domains have small trees of
+its window opening until its pipeline has drained. Each gate roots its unit's
+subtree and so sees the clock about 2 ns ahead of the unit's flops, which
+leaves logic in front of its enable well under a period. Its enable therefore
+has two parts: terms from other units and the reset, each a register output,
+which open the gate in the same cycle; and the unit's own busy term, which
+reaches the gate through a register on the free clock together with the
+first part. Since a unit's busy term changes only on an edge of its own gated
+clock, the gate opens for every edge it would open for with the plain OR of
+both parts, and for one edge more after the unit has gone idle. The bottom
+track opens the estimator's gate from its CORDIC request and the results in
+flight, both register outputs. The ping sequencer and the register file are
+not gated. The sample and SPI domains have small trees of
 their own behind ``clock_mux``, which selects CLK while TEST_MODE is 1.
 
 4.2 Reset domains

@@ -25,8 +25,10 @@ proc is_buffer {inst} { return [string match sg13g2_buf_* [[$inst getMaster] get
 # Settings
 # ----------------------------------------------------------------------------
 
+# The trunk's buf_16 drives up to 1 mm of clock wire unaided; with a step of
+# 700 um the 992 um trunk took a middle repeater and 0.2 ns more insertion.
 set trunk_cell        sg13g2_buf_16
-set trunk_step        700.0
+set trunk_step        1000.0
 set cluster_size      8
 set cluster_diameter  60
 set cluster_levels    2

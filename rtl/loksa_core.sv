@@ -384,7 +384,9 @@ module loksa_core
     // edge too, whatever state it powered up in.
     clock_gate u_lane_cg (
       .clk     (clk),
-      .en      (~rst_n | ping_active | ping_active_last | lane_busy[lane]),
+      .rst_n   (rst_n),
+      .en      (~rst_n | ping_active | ping_active_last),
+      .busy    (lane_busy[lane]),
       .test_en (scan_en),
       .gclk    (lane_clk)
     );
@@ -482,7 +484,9 @@ module loksa_core
 
   clock_gate u_bt_cg (
     .clk     (clk),
-    .en      (~rst_n | ping_active | ping_start | cfg_applied | bt_busy),
+    .rst_n   (rst_n),
+    .en      (~rst_n | ping_active | ping_start | cfg_applied),
+    .busy    (bt_busy),
     .test_en (scan_en),
     .gclk    (bt_clk)
   );
@@ -537,7 +541,9 @@ module loksa_core
   // results in flight open this gate too. Every term is a register output.
   clock_gate u_est_cg (
     .clk     (clk),
-    .en      (~rst_n | est_start | est_busy | bt_cordic_busy),
+    .rst_n   (rst_n),
+    .en      (~rst_n | est_start | bt_cordic_busy),
+    .busy    (est_busy),
     .test_en (scan_en),
     .gclk    (est_clk)
   );
@@ -582,7 +588,9 @@ module loksa_core
 
   clock_gate u_xform_cg (
     .clk     (clk),
-    .en      (~rst_n | xform_busy | cell_valid | bt_valid),
+    .rst_n   (rst_n),
+    .en      (~rst_n | cell_valid | bt_valid),
+    .busy    (xform_busy),
     .test_en (scan_en),
     .gclk    (xform_clk)
   );
