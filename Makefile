@@ -25,7 +25,7 @@ cases:
 	python3 model/make_cases.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
