@@ -47,13 +47,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
+# Board budgets count from the clock's edge at its pin, as the interface
+# specification gives them: the pads are the chip's edge, so the clocks'
+# latency through pad and tree stands inside every port path.
 
 # ----------------------------------------------------------------------------
 # Sample bus on smp_clk
 # ----------------------------------------------------------------------------
 
-set smp_clock [at_mean_arrival smp_clk]
+set smp_clock [list -clock smp_clk]
 set smp_inputs [get_ports {SMP_D[*] SMP_VALID}]
 set_input_delay {*}$smp_clock -max 14.0 $smp_inputs
 set_input_delay {*}$smp_clock -min 2.0  $smp_inputs
@@ -62,7 +64,7 @@ set_input_delay {*}$smp_clock -min 2.0  $smp_inputs
 # SPI on spi_clk
 # ----------------------------------------------------------------------------
 
-set spi_clock [at_mean_arrival spi_clk]
+set spi_clock [list -clock spi_clk]
 set spi_inputs [get_ports {SPI_MOSI SPI_CS_N}]
 set_input_delay {*}$spi_clock -clock_fall -max 20.0 $spi_inputs
 set_input_delay {*}$spi_clock -clock_fall -min 0.0  $spi_inputs
@@ -76,7 +78,7 @@ set_output_delay {*}$spi_clock -min 0.0 [get_ports SPI_MISO]
 # Transmit outputs on core_clk
 # ----------------------------------------------------------------------------
 
-set core_clock [at_mean_arrival core_clk]
+set core_clock [list -clock core_clk]
 set tx_outputs [get_ports {TX_CODE TX_GATE TX_BEAM[*] TX_BLANK}]
 set_output_delay {*}$core_clock -max 4.948 $tx_outputs
 set_output_delay {*}$core_clock -min 0.0   $tx_outputs
@@ -107,8 +109,10 @@ set_max_delay 8.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # Function mode holds SCAN_EN at 0, so no scan flop takes its scan input
-# and the chains carry nothing, also where they pass between domains
-# (equivalence is proved with SCAN_EN at 0). The shift mode times them.
+# and the chains carry nothing, also where they pass between domains. The
+# proof is in the specification, section 9.3: every scan flop's SCE comes
+# from the SCAN_EN pad through buffers only (floorplan check, item
+# scan_flops). The shift mode times these pins.
 set_false_path -to [get_pins -hierarchical */SCD]
 
 # ----------------------------------------------------------------------------

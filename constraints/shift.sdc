@@ -37,13 +37,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
+# Board budgets count from the clock's edge at its pin, as the interface
+# specification gives them: the pads are the chip's edge, so the clocks'
+# latency through pad and tree stands inside every port path.
 
 # ----------------------------------------------------------------------------
 # Tester budgets on scan_clk
 # ----------------------------------------------------------------------------
 
-set scan_clock [at_mean_arrival scan_clk]
+set scan_clock [list -clock scan_clk]
 set tester_inputs [get_ports {RST_N SMP_CLK SMP_VALID SMP_D[*] SPI_SCK SPI_CS_N SPI_MOSI SYNC_IN SCAN_EN SCAN_IN[*]}]
 set_input_delay {*}$scan_clock -max 10.0 $tester_inputs
 set_input_delay {*}$scan_clock -min 0.0  $tester_inputs

@@ -490,7 +490,18 @@ ENS_READY out                         -ignore_clock_latency,               insid
                                       set_false_path -hold
 Gray pointers of the sample FIFO,     set_max_delay 8.0,                   Synchronized crossings. The bound keeps the
 SPI request and acknowledge toggles   set_false_path -hold                 bits of one pointer within one core period
+Every scan flop's SCD pin (func       set_false_path -to                   Proof below: no scan flop takes SCD in func
+mode only)
 ====================================  ===================================  ===============================================
+
+The false path to the SCD pins in the func mode rests on two facts. The func
+mode holds SCAN_EN at 0 by case analysis. The floorplan check
+(``make check_floorplan``, item scan_flops, run by CI on the placed
+database) finds every flop a scan flop whose SCE pin is driven from the
+SCAN_EN pad through buffers only, and fails otherwise; after placement the
+flow adds only buffers and hold buffers on that net. An sg13g2 scan flop with
+SCE at 0 captures D, so no path ends at SCD in that mode. The shift mode
+times the SCD pins in full.
 
 The SCAN_OUT pads are gated by TEST_MODE, which is held at 0 in the func
 mode, so they need no functional budget. RST_N is the one written exception

@@ -70,6 +70,83 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM antenna diodes: $diode_count"
 
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some clock nets above Liberty's fanout limit of 8:
+# the roots of the SPI and sample trees drive 32 buffers, and level-2 nets of
+# a lane tree 16. Each such net's loads are cut into groups of at most 8 by
+# position, and every group but the first gets a copy of the driver on the
+# same input net, so that no branch gets a level more. Where the input net
+# would then pass 8 itself, the group gets a buffer after the driver instead.
+set clock_fanout 8
+proc clock_net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  return $loads
+}
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  set loads [clock_net_loads $net]
+  if {$driver eq "" || [llength $loads] <= $clock_fanout} continue
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    puts "WARNING: clock net [$net getName] has [llength $loads] loads and is driven by [$master getName], left as it is"
+    continue
+  }
+  set input_net [[$driver_inst findITerm A] getNet]
+  set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set clone [expr {[llength [clock_net_loads $input_net]] + $groups - 1 <= $clock_fanout}]
+  set sorted [lsort -real -index 0 [lmap term $loads {
+    list [lindex [$term getAvgXY] 1] $term
+  }]]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
+    set sum_x 0
+    set sum_y 0
+    foreach term $members {
+      lassign [$term getAvgXY] -> x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set name "[$driver_inst getName]_split$group"
+    if {$clone} {
+      set copy [odb::dbInst_create $block $master $name]
+      [$copy findITerm A] connect $input_net
+      set new_net [odb::dbNet_create $block "[$net getName]_split$group"]
+      $new_net setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} { $new_net setNonDefaultRule [$net getNonDefaultRule] }
+      [$copy findITerm X] connect $new_net
+      foreach term $members {
+        $term disconnect
+        $term connect $new_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    } else {
+      insert_buffer -load_pins [lmap term $members { get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }] \
+        -buffer_cell [$master getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name "[$net getName]_split$group"
+    }
+    incr split_count
+  }
+  puts [format "clock net %s: %d loads in %d groups, %s" [$net getName] [llength $loads] $groups \
+    [expr {$clone ? "driver copied" : "buffers after the driver"}]]
+}
+puts "clock fanout splits: $split_count"
+
 global_connect
 detailed_placement
 check_placement -verbose
