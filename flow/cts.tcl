@@ -337,10 +337,21 @@ for {set round 0} {$round < 3} {incr round} {
   }
   puts [format "  round %d: %d early flop groups, %.3f ns a buffer" $round [llength $early] $leaf_step]
   if {![llength $early]} break
+  # The buffers stand at the flops' centroid, so that the tree's own buffer
+  # keeps driving the wire out to them: left where insert_buffer puts them,
+  # a buf_4 drove that wire and took 0.72 ns (e01), which set the insertion.
   foreach group $early {
     lassign $group pins mean count
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set place [list [to_um [expr {$sum_x / [llength $pins]}]] [to_um [expr {$sum_y / [llength $pins]}]]]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins $pins -buffer_cell $balance_cell \
+      insert_buffer -load_pins $pins -buffer_cell $balance_cell -location $place \
         -buffer_name clk_leaf_$leaf_index -net_name clk_leaf_net_$leaf_index
       incr leaf_index
     }

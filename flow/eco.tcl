@@ -1,13 +1,14 @@
 # ============================================================================
-# eco.tcl            hold repair on the routed, extracted database
+# eco.tcl            electrical and hold repair on the routed, extracted database
 # ============================================================================
 
 # The trees are balanced and hold is repaired on placement and global-route
 # estimates; routing moves arrivals by tenths of a nanosecond. This stage
-# extracts the routed database, repairs what is still negative, and routes
-# only the nets that the repair changed. With nothing negative it passes the
-# database on unchanged. Setup misses are reported and left to the stages
-# before routing.
+# extracts the routed database, repairs slew, capacitance, fanout and hold,
+# and routes only the nets that the repair changed. With nothing changed it
+# passes the routing on unchanged. Setup is repaired ahead of routing only:
+# setup moves here rebuild nets from global routes, which a routed database
+# read afresh does not hold (RSZ-0074 on a first trial).
 #
 # Extraction drops the router's patches from the wires in memory, so it runs
 # in a session of its own (ECO_STEP=extract) ahead of the repair
@@ -80,31 +81,33 @@ report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > 
 # Repair and incremental routing
 # ----------------------------------------------------------------------------
 
+# Slew, capacitance and fanout are repaired too: extracted wires load the
+# SRAM outputs (64 fF in their views) and long nets beyond the estimates
+# (a trial sign-off of the b01 layout found 157 pins over their limit).
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+set before [net_signatures]
+remove_fillers
+global_route -start_incremental
+repair_design
+if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.03 -verbose }
+detailed_placement
+check_placement -verbose
+set after [net_signatures]
 set changed 0
-# Setup is repaired ahead of routing only: setup moves here rebuild nets
-# from global routes, which a routed database read afresh does not hold
-# (RSZ-0074 on a first trial).
-if {$hold_slack < 0.0} {
-  set before [net_signatures]
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0.03 -verbose
-  detailed_placement
-  check_placement -verbose
-  set after [net_signatures]
-  foreach name [dict keys $after] {
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  puts "ECO: $changed nets changed and lose their wires"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
+foreach name [dict keys $after] {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "ECO: $changed nets changed and lose their wires"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
+if {$changed > 0} {
   set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
   for {set round 0} {$round < 3} {incr round} {
@@ -115,8 +118,8 @@ if {$hold_slack < 0.0} {
     if {!$repaired} break
     detailed_route {*}$route_args
   }
-  if {![design_is_routed]} { error "nets are left without a detailed route" }
 }
+if {![design_is_routed]} { error "nets are left without a detailed route" }
 puts "ECO nets changed: $changed"
 
 write_db $build/eco.odb

@@ -39,6 +39,16 @@ sdc  = ["constraints/shift.sdc"]
 name   = ["*"]
 driver = "sg13g2_buf_4"
 
+# The specification's 10 pF board load on every output lies above the output
+# pads' own Liberty limits (max_capacitance 2.1 to 6.5 pF over the corners,
+# max_transition 1.2 ns), though inside their delay tables, which reach
+# 30 pF. The pads' outside pins are held to the tables' range instead.
+[[timing.macro_pin]]
+name   = ["u_pad_SPI_MISO/pad", "u_pad_SPI_IRQ/pad", "u_pad_TX_CODE/pad", "u_pad_TX_GATE/pad",
+          "u_pad_TX_BEAM_0/pad", "u_pad_TX_BEAM_1/pad", "u_pad_TX_BLANK/pad", "u_pad_ENS_READY/pad",
+          "u_pad_SCAN_OUT_0/pad", "u_pad_SCAN_OUT_1/pad", "u_pad_SCAN_OUT_2/pad", "u_pad_SCAN_OUT_3/pad"]
+reason = "the board's 10 pF, set by the specification, exceeds the output pads' Liberty limits but lies within their tables"
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
