@@ -88,6 +88,32 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
+
+# A clock gate roots its unit's subtree and sits where that subtree starts,
+# away from the logic of its enable; the gating check sees the clock about
+# 2 ns early, and repair_timing does not work on gating checks. A gate
+# whose enable misses setup gets a buf_8 beside the enable's driver, which
+# then drives the long wire (e02 after the tree: a nand4_1 took 2.46 ns on
+# it at the estimator's gate).
+set gate_buffers 0
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= 0.0} continue
+  set net [get_nets -of_objects $pin]
+  set driver ""
+  foreach term [[sta::sta_to_db_net $net] getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] -> x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
+    -buffer_name eco_gate_buffer_$gate_buffers -net_name eco_gate_net_$gate_buffers
+  puts [format "clock gate %s: enable slack %.3f ns, buffer beside %s" [get_full_name $gate] $slack [[$driver getInst] getName]]
+  incr gate_buffers
+}
+
 repair_design
 if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.03 -verbose }
 detailed_placement
