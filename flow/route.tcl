@@ -161,11 +161,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Crowding Metal2 slows detailed routing most, so it gets the largest cut.
 # At 0.65 and 0.50 on Metal2 and Metal3 the router could not remove the
-# overflow at this size.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# overflow at this size; at 0.50, 0.40, 0.15 and 0.15 the placement of e02
+# still overflowed after 100 iterations (1,197), in the channels of the SRAM
+# stacks, whose macros leave no vertical track (Metal1 to Metal4 blocked).
+# After three iterations these settings left 3,193 against 4,216.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
