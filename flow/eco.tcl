@@ -136,6 +136,12 @@ global_connect
 if {$changed > 0} {
   set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
+  # The trunk's nets are dont_touch, but a diode on them is only a load:
+  # the 1 mm trunk net took an antenna violation in e02 (ODB-0373).
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
+  }
   for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas -report_file $reports/eco_antennas.txt]} break
     remove_fillers
@@ -145,6 +151,7 @@ if {$changed > 0} {
     detailed_route {*}$route_args
   }
 }
+  foreach net $trunk_nets { $net setDoNotTouch 1 }
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 puts "ECO nets changed: $changed"
 

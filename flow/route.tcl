@@ -223,6 +223,12 @@ detailed_route {*}$route_args
 
 # Diodes for what the router left, then route the changed nets again. The
 # fill makes way for them and closes the rows again.
+# The trunk's nets are dont_touch, but a diode on them is only a load:
+# the 1 mm trunk net took an antenna violation in e02 (ODB-0373).
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
+}
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/route_antennas.txt]} break
   remove_fillers
@@ -232,6 +238,7 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route {*}$route_args
 }
 
+foreach net $trunk_nets { $net setDoNotTouch 1 }
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 
 write_db $build/route.odb
