@@ -136,3 +136,75 @@ exceptions (with the note that the multicycle paths to the transmit outputs
 and the false path to the SCD pins need the project's proof: the testbench
 checks the four-cycle step, and the specification, section 9.3, gives the
 proof for SCD), macros.
+
+5. e02: the full run, stopped before the GDS
+============================================
+
+e02 is the RTL of commit fa939fe (both clock-gate changes) with the flow of
+commit ee6339f, eight threads.
+
+=====================================  ==========  ==========
+Figure                                 Slow        Fast
+=====================================  ==========  ==========
+Placed setup WNS / TNS (ns)            +0.014 / 0  --
+Setup after the tree (ns)              -0.39       --
+Latest flop arrival after the tree     3.97 ns     --
+Global-route setup before repair (ns)  -3.186      0.000
+Global-route setup after repair (ns)   -0.364      0.000
+Global-route hold after repair (ns)    +0.006      +0.050
+Global-route overflow                  0           --
+Detailed-route violations              0           --
+=====================================  ==========  ==========
+
+A fresh clone at commit b6fa963 reproduced the placement (setup WNS
++0.007 ns in CI; the run above read +0.014 ns at the end of repair).
+
+The worst path after the tree was the estimator's gate again, now from
+est_start (a nand4_1 taking 2.46 ns on the wire to the gate); the ECO stage
+gained a buffer beside such drivers (commit c4bf9e1), not yet run on e02.
+
+The first route of e02, with adjustments of 0.50, 0.40, 0.15 and 0.15,
+stopped after 100 iterations:
+
+::
+
+   Metal2   600211   199750   33.28%   1 / 2 / 191
+   Metal3   879267   293778   33.41%   8 / 1 / 321
+   Metal4  1037122   165476   15.96%   2 / 3 / 383
+   Metal5  1234186   176765   14.32%   8 / 1 / 302
+   Total   3750786   835769   22.28%  19 / 7 / 1197
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+659 of the congestion report's entries were gcells of no capacity over the
+power memory of the north-west stack (x 500 to 1150 um, y 1950 to
+2010 um): the SRAMs block Metal1 to Metal4, so no vertical track crosses a
+stack, and nets between its two channels go round its end. A global route
+of the placement before the tree overflowed alike (4,385 after three
+iterations), so the cause is the placement, not the tree; dropping the
+tree's wide rule made it worse (6,186), and half-density blockages over the
+channels cost 1.5 ns of setup at placement. With adjustments of 0.40, 0.30,
+0.05 and 0.05 global routing converged in 13 iterations (2 min 2 s).
+
+Detailed routing then ended with 0 violations. The first antenna round
+found 108 violations and stopped with
+
+::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clk_trunk_net_111822
+
+since the trunk, one buf_16 over 1 mm now, is dont_touch. The antenna
+rounds now lift dont_touch while they run (commit b6fa963). The rerun of
+the route was stopped to free the machine; e02 has no GDS, and no full
+sign-off run was made on it.
+
+A trial of the same back end on the d01 tree (RTL of commit 34ed5df) routed
+with 0 detailed-route violations; its ECO stage then stopped in global
+routing with
+
+::
+
+   [ERROR GRT-0183] Net net23042: heap underflow during 3D maze routing.
+
+after GRT-0273 had dropped the wide rule of a lane clock net, the case that
+'signoff help closing' answers with taking the tree's non-default rules off
+before repair. That is not done yet.

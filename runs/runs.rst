@@ -26,6 +26,9 @@ b01    3162025-  GDS          -2.25      -85.1       -0.136  0          0      a
 c01    3162025-  clock tree   --         --          -0.009  851        --     --              insertion 3.906 ns; global route stopped
 c02    bc71766   clock tree   -1.50      -1.83       -0.018  872        --     --              insertion 3.915 ns; global route stopped
 c03    d696387   routing      -1.56      -1.69       -0.006  0          --     --              global route only, no overflow; skew 0.387
+e01    473a4e0   clock tree   -0.87      -2.26       +0.09   --         --     --              estimator gate fixed; lane gates set setup
+t01    fa939fe   sign-off     -3.22      --          -0.132  --         --     --              trial on the b01 layout: timing, layout, decks
+e02    ee6339f   routing      -0.364     -1.11       +0.006  0          0      --              placed +0.007; detailed route 0; stopped in antennas
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -33,4 +36,4 @@ uncommitted; a minus sign marks a run on the work that led to the commit.
 
 The records are titled by run: "r01: first synthesis and the lane count",
 "r02: testbench and mutants", "p01 to p03: placement timing" and
-"b01 to c02: clock tree and routing".
+"b01 to c02: clock tree and routing", "e01, f01, t01 and x01: clock-gate enables and the trials".
