@@ -207,6 +207,64 @@ set_dont_touch [get_cells $trunk_insts]
 foreach name $trunk_nets { set_dont_touch [get_nets $name] }
 
 # ----------------------------------------------------------------------------
+# Repeaters on long tree wires
+# ----------------------------------------------------------------------------
+
+# The tree builder puts each buffer at the centre of its cluster, and a
+# cluster of registers that sits far from the rest of its tree hangs on one
+# long wire. In the first run of this tree, lane 1's write-data registers
+# beside beam 3's histogram memory took 0.42 + 0.78 ns on 1.1 mm from their
+# level-6 buffer, which made them the latest flops (3.93 ns), and the early
+# leaves were then delayed to match them. A tree net whose loads' centre
+# lies more than one repeater step from its driver gets buf_16 repeaters
+# evenly along the way, built from the loads back to the driver.
+set repeater_cell sg13g2_buf_16
+set repeater_step 350.0
+set repeater_count 0
+set long_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] && $master ne "sg13g2_slgcp_1"} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] -> x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} continue
+    lassign [$term getAvgXY] -> from_x from_y
+    set to_x [expr {$sum_x / $count}]
+    set to_y [expr {$sum_y / $count}]
+    set distance [to_um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+    set count [expr {int(floor($distance / $repeater_step))}]
+    if {$count > 0} { lappend long_nets [list $term $count $from_x $from_y $to_x $to_y $distance] }
+  }
+}
+foreach entry $long_nets {
+  lassign $entry term count from_x from_y to_x to_y distance
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [to_um [expr {$from_x + $share * ($to_x - $from_x)}]]
+    set y [to_um [expr {$from_y + $share * ($to_y - $from_y)}]]
+    set net [$term getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name clk_repeat_$repeater_count -net_name clk_repeat_net_$repeater_count
+    [$term getNet] setSigType CLOCK
+    incr repeater_count
+  }
+  puts [format "  %s: %.0f um to its loads, %d repeaters" [[$term getInst] getName] $distance $count]
+}
+puts "clock repeaters: $repeater_count on [llength $long_nets] nets"
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 

@@ -87,6 +87,15 @@ report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 set before [net_signatures]
 remove_fillers
+# The clock tree's wide rule is taken off before the incremental route: in a
+# trial ECO the global router dropped the rule on one clock net (GRT-0273)
+# and then stopped with a heap underflow (GRT-0183). The trunk's wires keep
+# the width and spacing they were routed with.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL; incr ndr_nets }
+}
+puts "ECO: wide rule taken off $ndr_nets clock nets"
 global_route -start_incremental
 
 # A clock gate roots its unit's subtree and sits where that subtree starts,
@@ -133,12 +142,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+set trunk_nets {}
 if {$changed > 0} {
   set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
   # The trunk's nets are dont_touch, but a diode on them is only a load:
   # the 1 mm trunk net took an antenna violation in e02 (ODB-0373).
-  set trunk_nets {}
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
   }
@@ -151,7 +160,7 @@ if {$changed > 0} {
     detailed_route {*}$route_args
   }
 }
-  foreach net $trunk_nets { $net setDoNotTouch 1 }
+foreach net $trunk_nets { $net setDoNotTouch 1 }
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 puts "ECO nets changed: $changed"
 

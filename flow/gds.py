@@ -210,6 +210,50 @@ for level, (layer, pin) in enumerate([(8, 2), (10, 2), (30, 2), (50, 2), (67, 2)
     report.append((f"Metal{level}", count))
     note(f"Metal{level} fill: {count:.0f} um2")
 
+# ----------------------------------------------------------------------------
+# Track fill
+# ----------------------------------------------------------------------------
+
+# Over the routed core the router spreads Metal2 to Metal4 so evenly that no
+# gap reaches the 1.84 um that the narrowest filler square needs, and the
+# 800 um windows there stay under MFil.h's 25%. Free routing tracks take
+# strips of drawn metal instead: 0.2 um wide (Mn.a), on the routing track
+# (pitch 0.48 um in x for Metal2 and Metal4, 0.42 um in y for Metal3),
+# 0.21 um from other metal (Mn.b), 0.24 um from metal wider than 0.39 um
+# (Mn.e), 0.42 um from filler (MFil.c), and at least 0.72 um long (Mn.d).
+# They stand alone and join no net.
+track_layers = ((2, 10, True, 0.48), (3, 30, False, 0.42), (4, 50, True, 0.48))
+half = um(0.1)
+for level, layer, vertical, pitch in track_layers:
+    metal = (drawn(layer, 0) + drawn(layer, 2)).merged()
+    wide = metal.sized(-um(0.195)).sized(um(0.195))
+    room = frame - metal.sized(um(0.21)) - wide.sized(um(0.24)) - drawn(layer, 22).sized(um(0.42)) \
+        - keep_outs[level].sized(um(0.42))
+    centre = room.sized(-half, 0) if vertical else room.sized(0, -half)
+    box = frame.bbox()
+    lines = pya.Region()
+    if vertical:
+        for index in range(int(box.left / um(pitch)) + 1, int(box.right / um(pitch)) + 1):
+            lines.insert(pya.Box(index * um(pitch) - 1, box.bottom, index * um(pitch) + 1, box.top))
+    else:
+        for index in range(int(box.bottom / um(pitch)) + 1, int(box.top / um(pitch)) + 1):
+            lines.insert(pya.Box(box.left, index * um(pitch) - 1, box.right, index * um(pitch) + 1))
+    strips = pya.Region()
+    for piece in (centre & lines).merged().each():
+        edge = piece.bbox()
+        if vertical:
+            middle = (edge.left + edge.right) // 2
+            strip = pya.Box(middle - half, edge.bottom + 2, middle + half, edge.top - 2)
+        else:
+            middle = (edge.bottom + edge.top) // 2
+            strip = pya.Box(edge.left + 2, middle - half, edge.right - 2, middle + half)
+        if max(strip.width(), strip.height()) >= um(0.72):
+            strips.insert(strip)
+    top.shapes(layout.layer(layer, 0)).insert(strips)
+    area = strips.area() * layout.dbu ** 2
+    report.append((f"Metal{level} tracks", area))
+    note(f"Metal{level} track fill: {strips.count()} strips, {area:.0f} um2")
+
 # Top metals: 6 um squares on a 9 um lattice, 3 um from drawn metal
 # (TM1Fil.c, TM2Fil.c); pads keep their own.
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
