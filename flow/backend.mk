@@ -23,7 +23,7 @@ DIE_SIZE         = $(shell awk '/^DIEAREA/ {printf "%.3f", $$7 / 1000}' $(FLOW_B
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds backend_checks
+.PHONY: cts route eco finish gds backend_checks backend_checks_fails
 
 cts: stitch
 	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/hold_shift.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_RUN) flow/cts.tcl && $(BACKEND_RUN) flow/hold_shift.tcl,$(FLOW_BUILD)/cts.odb)
@@ -53,3 +53,7 @@ backend_checks: finish
 	done
 	python3 scripts/hold_area.py $(FLOW_BUILD)/final.def
 	python3 scripts/l_util.py $(FLOW_BUILD)/final.def
+
+# Each back-end check must fail on a layout made to break it
+backend_checks_fails: cts
+	tests/backend/run_bad_inputs.sh $(FLOW_BUILD)/cts.odb

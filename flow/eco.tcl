@@ -6,9 +6,9 @@
 # estimates; routing moves arrivals by tenths of a nanosecond. This stage
 # extracts the routed database, repairs slew, capacitance, fanout and hold,
 # and routes only the nets that the repair changed. With nothing changed it
-# passes the routing on unchanged. Setup is repaired ahead of routing only:
-# setup moves here rebuild nets from global routes, which a routed database
-# read afresh does not hold (RSZ-0074 on a first trial).
+# passes the routing on unchanged. Setup is repaired here by resizing and pin
+# swaps only: buffering moves rebuild nets from global routes, which a routed
+# database read afresh does not hold (RSZ-0074 on a first trial).
 #
 # Extraction drops the router's patches from the wires in memory, so it runs
 # in a session of its own (ECO_STEP=extract) ahead of the repair
@@ -40,7 +40,7 @@ proc report_slack {stage} {
   }
 }
 
-# A net's signature: its pins and where their cells stand. A net whose
+# A net's signature: its pins, their cells' masters and where they stand. A net whose
 # signature changes loses its wires and is routed again.
 proc net_signatures {} {
   set signatures [dict create]
@@ -49,7 +49,7 @@ proc net_signatures {} {
     set pins {}
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+      lappend pins "[$inst getName]:[[$inst getMaster] getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
     }
     foreach term [$net getBTerms] { lappend pins [$term getName] }
     dict set signatures [$net getName] [lsort $pins]
@@ -124,7 +124,14 @@ foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
 }
 
 repair_design
-if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.03 -verbose }
+report_slack "after electrical repair"
+# Setup by resizing and pin swaps alone: buffering, cloning and buffer
+# removal rebuild nets from global routes, which a routed database read
+# afresh does not hold (RSZ-0074). On the e03 database this took the
+# extracted slack from -1.68 to -0.64 ns after the electrical repair.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 4 -verbose
+report_slack "after setup repair"
+if {1e9 * [sta::worst_slack_cmd min] < 0.03} { repair_timing -hold -hold_margin 0.03 -verbose }
 detailed_placement
 check_placement -verbose
 set after [net_signatures]
