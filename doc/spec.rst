@@ -351,6 +351,14 @@ There are 5,000 to 7,000 sinks, more than 8^4 = 4,096, so the tree needs five
 levels below the root plus a clock gate on gated branches. Each lane's clock
 gate sits at its channel mouth as the root of that lane's subtree.
 
+The tree builder puts each buffer at the centre of its cluster, so a group of
+sinks far from the rest of its tree hangs on one long wire: a lane that
+serves two beams has registers beside both beams' memories. A tree net whose
+loads lie more than 350 um from its driver gets sg13g2_buf_16 repeaters
+evenly along the way. The trees behind the gates and the free tree are then
+balanced by buffers ahead of the gates, and early leaf groups get buffers of
+their own at their flops, up to the latest flop less 0.30 ns.
+
 The nine SRAM clock pins are removed from the sink list before the tree is
 built. Each is then joined by one buffer on a tree net with at most 7 loads,
 chosen so that it arrives 0.20 ns (plus or minus 0.05) ahead of the mean flop

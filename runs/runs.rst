@@ -29,6 +29,9 @@ c03    d696387   routing      -1.56      -1.69       -0.006  0          --     -
 e01    473a4e0   clock tree   -0.87      -2.26       +0.09   --         --     --              estimator gate fixed; lane gates set setup
 t01    fa939fe   sign-off     -3.22      --          -0.132  --         --     --              trial on the b01 layout: timing, layout, decks
 e02    ee6339f   routing      -0.364     -1.11       +0.006  0          0      --              placed +0.007; detailed route 0; stopped in antennas
+e03    a58bd15-  ECO          -3.126     -195.3      -0.255  0          0      --              extracted after routing; ECO stopped in global route
+e04    1ea2a2e   routing      -0.300     -0.615      +0.053  0          0      --              repeaters; extracted -2.095; ECO sizing -0.254 (estimate)
+s01    1ea2a2e   sign-off     -2.886     --          -0.323  --         --     1,703,900       timing and layout checks on e04 before the ECO
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -36,4 +39,5 @@ uncommitted; a minus sign marks a run on the work that led to the commit.
 
 The records are titled by run: "r01: first synthesis and the lane count",
 "r02: testbench and mutants", "p01 to p03: placement timing" and
-"b01 to c02: clock tree and routing", "e01, f01, t01 and x01: clock-gate enables and the trials".
+"b01 to c02: clock tree and routing", "e01, f01, t01 and x01: clock-gate enables and the trials",
+"e03 and e04: full runs to GDS and the sign-off".

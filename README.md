@@ -16,27 +16,30 @@ access to registers and results, and a ping sequencer drives the transmit
 code. The core runs at 118 MHz in an L-shaped core with nine SRAMs, inside
 a 64-lead pad ring.
 
-![Placed layout, run c03](runs/c03_place_small.png)
+![Routed layout before the ECO, run e04](runs/e04_routed.png)
 
-Figures below come from the commits named in the table; the README itself is at the commit after b6fa963.
+Figures below come from the runs and commits named in the table. The README
+itself is at the commit after 1ea2a2e.
 
 ## Targets
 
 The table gives each target of the specification with the measured figure,
-the run that made it (see runs/runs.rst) and its commit.
+the run that made it (see runs/runs.rst) and its commit. The RTL of every run
+from e02 on is that of commit fa939fe.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Per-beam sample rate into the sums | at least 4.0 MS/s | 4.0 MS/s | bench | fa939fe |
 | Bottom-track velocity after the gate's last word | at most 48 cycles | 42 cycles | bench | fa939fe |
-| Cells | about 32,000 planned | 74,957 (NUM_LANES 2) | e01 | 473a4e0 |
-| Setup at slow, 1.08 V, 125 C, 5% OCV | slack >= 0 | +0.014 ns placed; -0.39 ns after the tree; -0.364 ns at global route | e02 | ee6339f |
-| Starting utilization of the L | 52% | 51.1% sized, 57.5% placed | e02 | ee6339f |
-| Hold at slow and fast | slack >= 0 | +0.006 / +0.050 ns at global route; routed and extracted not yet measured | e02 | ee6339f |
-| Clock insertion from the CLK pad | at most 3.5 ns | 3.97 ns latest flop after the tree (late derate) | e02 | ee6339f |
-| Skew over core flops and the nine SRAM clock pins | at most 0.6 ns | not measured on e02; 0.771 routed in b01 | b01 | 3162025- |
-| Hold buffer area | under 8% of cell area | 0.94% routed (earlier placement) | b01 | 3162025- |
+| Cells | about 32,000 planned | 74,957 after synthesis (NUM_LANES 2); 103,367 instances at routing, tree, repair and SRAM diodes included | e04 | 1ea2a2e |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | slack >= 0 | +0.014 ns placed; -0.26 ns after the tree; -0.300 ns at global route; extracted after routing -2.095 ns, after the ECO's repair -0.254 ns (TNS -1.92) on its estimates | e04 | 1ea2a2e |
+| Hold at slow and fast | slack >= 0 | +0.064 / +0.053 ns at global route; extracted after routing -0.062 / -0.116 ns, 73 hold buffers in the ECO | e04 | 1ea2a2e |
+| Starting utilization of the L | 52% | 51.1% sized, 57.5% placed | e04 | 1ea2a2e |
+| Clock insertion from the CLK pad | at most 3.5 ns | 3.87 ns latest flop after the tree, placement parasitics | e04 | 1ea2a2e |
+| Skew over core flops and the nine SRAM clock pins | at most 0.6 ns | not measured on a routed e04 database; 0.771 ns routed in b01 | b01 | 3162025- |
+| Hold buffer area | under 8% of cell area | not measured on e04; 0.94% routed in b01 | b01 | 3162025- |
 | Static IR drop per rail | at most 3% | not yet measured | | |
+| Global-route overflow, detailed-route violations | 0, 0 | 0, 0 before the ECO | e04 | 1ea2a2e |
 | Coverage (lines, branches) | 90% | 99.4%, 98.1% | bench | fa939fe |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | bench | fa939fe |
 
@@ -44,35 +47,54 @@ the run that made it (see runs/runs.rst) and its commit.
 
 Closed: the specification, the reference model, the full RTL of every unit
 with all nine SRAMs, the testbench (twelve runs, all passing), coverage
-and the mutant bars (now in CI), a four-state reset simulation of the gate
-netlist, the constraints of the func and shift modes (board budgets counted
-from the clock pins), and the flow through placement, which meets setup
-(+0.007 ns in a fresh clone at b6fa963). Scan: four chains stitched on the
-placed database with a shift simulation through them.
+and the mutant bars (in CI), a four-state reset simulation of the gate
+netlist, the constraints of the func and shift modes, and the flow through
+placement, which meets setup. CI (`.ci/run` in a fresh clone at 1ea2a2e,
+10 min 23 s) passed. Scan: four chains stitched on the placed database with
+a shift simulation through them.
 
-In place but not yet run to the end: clock tree, routing (global route now
-converges and detailed routing ended with 0 violations in e02), a hold and
-electrical ECO stage on the routed, extracted database, the finishing
-stage and a GDS with denser fill and the kit's seal ring.
+RTL freeze: the RTL is frozen at commit fa939fe. The misses that the runs
+e03 and e04 show are for the back end to close (tree structure, placement
+near the SRAMs, the ECO), not for the RTL.
+
+Run to the end of detailed routing (e04): clock trunk and trees with
+repeaters on long tree wires, hold repair in both corners at the tree and at
+global route, global routing with no overflow, antenna repair, detailed
+routing with 0 violations. The ECO stage on the extracted database (slew,
+capacitance, fanout, setup by sizing, hold) was still routing its 4,659
+changed nets when this README was written: its detailed routing held 4
+violations over many iterations.
 
 Open:
-- The full `signoff run` in both modes has not been made. e02 stopped in
-  its antenna round (now fixed in b6fa963) and was not rerun; a trial on
-  the older d01 tree stopped in its ECO (GRT-0183, not fixed). signoff/pending
-  therefore has no rows yet: no full run has listed the misses.
-- A trial sign-off of the timing, layout and deck checks on the older b01
-  layout (run t01) found what the flow has since been changed for, and
-  items that stay open: the 800 um density windows of Metal2 to Metal4 over
-  the routed core (14 to 24% against 25%: the router leaves no gap for the
-  narrowest fill), two NW.b1 markers beside the south-east SRAM stack, and
-  the port pins on the kit's TopMetal2 bond pads against the locked
-  routing top layer of Metal5, which a padded chip cannot meet (a limit
-  item for signoff/pending once the full run lists it).
-- Clock insertion (3.97 ns against 3.5), skew after routing, setup after the
-  tree at the estimator's gate (-0.39 ns; the ECO's gate buffer is not yet
-  run), IR drop.
-- RTL is not frozen: the full run that would call for the last RTL changes
-  has not been made.
+- The full `signoff run` in both modes has not been made on a complete
+  layout: neither e03 nor e04 reached a GDS in this session (e03's ECO stayed
+  in incremental global routing for over 80 minutes and was stopped; e04's
+  ECO routing was still converging). signoff/pending therefore has no rows:
+  no full run has listed the misses.
+- Setup after extraction: -2.095 ns before the ECO, -0.254 ns after its
+  sizing repair (SRAM read-data registers), not yet confirmed on routed
+  wires.
+- Clock insertion: 3.87 ns against 3.5. Lane 1 serves two beams, and its
+  registers beside beam 3's histogram memory lie about 1.8 ns of tree from
+  lane 1's gate; every other leaf is delayed to within 0.30 ns of them.
+- Density windows: a trial sign-off of an earlier layout (t01) failed the
+  800 um windows of Metal2 to Metal4 over the routed core (14 to 24%
+  against 25%). The stream now adds 0.2 um strips of drawn metal on free
+  routing tracks; their effect on density and on the decks is not yet
+  measured on a routed layout.
+- The port pins on the kit's TopMetal2 bond pads break the locked routing
+  top layer of Metal5, which a padded chip cannot meet (a limit item for
+  signoff/pending once a full run lists it). Two NW.b1 markers beside the
+  south-east SRAM stack (t01).
+- The sign-off's timing and layout checks on e04 before the ECO (run s01,
+  see runs/e03_e04_full_runs.rst) found, besides setup, hold and slew that
+  the ECO works on: one row under the notch (y 1776 um) whose VSS rail
+  reaches no strap (84 cells cut off), so the IR check cannot run; recovery
+  -0.847 ns from the core reset synchronizer; removal -0.30 ns from RST_N in
+  the shift mode; no bound on the crossings into two SCD pins, which the
+  false path of specification section 9.3 hides from a set_max_delay; and
+  scan-clock port skew 1.205 ns against 1.2.
+- Skew and hold buffer area after routing, IR drop.
 
 The design is not signed off.
 
@@ -88,7 +110,10 @@ the flow through placement (`make place`), `signoff run --early` on the
 placed database, and the floorplan check with its bad-input test. Other
 targets: `make synth floorplan scan pdn place stitch cts route eco finish gds`
 for the stages (each reruns only when the content of its inputs changes),
-`make scan_shift check_chains` for the scan chains, `make cases` to
+`make scan_shift check_chains` for the scan chains (`make scan_fails` for
+their bad-input tests), `make backend_checks` for the clock, hold-buffer and
+utilization checks of the finished layout (`make backend_checks_fails` for
+their bad-input tests), `make cases` to
 regenerate the test cases from the model, and `make signoff`, which
 rebuilds everything to GDS and runs the sign-off command and the project's
 own checks. Build output goes to build/.
