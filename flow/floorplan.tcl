@@ -69,9 +69,14 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites $width
 }
 
+# The routing obstructions start 1 um above the notch's lower edge: the top
+# rail of the last full row lies on that edge, and the grid generator drops a
+# follow-pin rail that overlaps an obstruction (in e04, 84 cells under the
+# notch had their VSS cut off).
 odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
+set obstruction_y0 [expr {$notch_y0 + round(1.0 * $dbu)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $notch_x0 $notch_y0 $notch_x1 $notch_y1
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $notch_x0 $obstruction_y0 $notch_x1 $notch_y1
 }
 
 # Signals on Metal1 to Metal5, supplies on Metal5 and the top metals
