@@ -48,6 +48,10 @@ set notch_y0 [expr {[$core yMin] + $notch_offset}]
 set notch_x1 [$core xMax]
 set notch_y1 [$core yMax]
 set notch [list $notch_x0 $notch_y0 $notch_x1 $notch_y1]
+# The top rail of the last full row lies on the notch's lower edge, so wires
+# and routing obstructions are held to the notch less a 1 um strip along it
+set rail_strip [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set notch_wired [list $notch_x0 [expr {$notch_y0 + $rail_strip}] $notch_x1 $notch_y1]
 set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {$notch_x1 - $notch_x0}]] * [um [expr {$notch_y1 - $notch_y0}]]}]
 
 check core_square {
@@ -111,13 +115,13 @@ check notch_wires {
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[overlaps $box {*}$notch]} { lappend inside "[$net getName]/[[$box getTechLayer] getName]" }
+        if {[overlaps $box {*}$notch_wired]} { lappend inside "[$net getName]/[[$box getTechLayer] getName]" }
       }
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set wire_box [$wire getBBox]
-      if {$wire_box ne "NULL" && [overlaps $wire_box {*}$notch]} { lappend inside [$net getName] }
+      if {$wire_box ne "NULL" && [overlaps $wire_box {*}$notch_wired]} { lappend inside [$net getName] }
     }
   }
   verdict notch_wires [expr {![llength $inside]}] "[llength $inside] wires or straps in the notch [lrange [lsort -unique $inside] 0 4]"
@@ -133,7 +137,7 @@ check notch_blockages {
   set layers {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
+    if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 + $rail_strip && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
       lappend layers [[$box getTechLayer] getName]
     }
   }
