@@ -83,7 +83,7 @@ stitch: place
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a database with a cell in the notch
+# The check must reject a database with a cell or a strap in the notch
 check_floorplan_fails: place
 	@mkdir -p $(FLOW_BUILD)/tests
 	$(OPENROAD) tests/cases/cell_in_notch.tcl > $(FLOW_BUILD)/tests/cell_in_notch.log 2>&1
@@ -91,6 +91,12 @@ check_floorplan_fails: place
 	  echo "check_floorplan passed a cell in the notch"; exit 1; \
 	else \
 	  echo "check_floorplan rejected the cell in the notch, as it must"; \
+	fi
+	$(OPENROAD) tests/cases/wire_in_notch.tcl > $(FLOW_BUILD)/tests/wire_in_notch.log 2>&1
+	@if CHECK_DB=$(FLOW_BUILD)/tests/wire_in_notch.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a strap in the notch"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the strap in the notch, as it must"; \
 	fi
 
 # ----------------------------------------------------------------------------
