@@ -86,11 +86,16 @@ violations; 23 cells resized, 218 buffers) left setup WNS unchanged and TNS
 at -97.3; setup repair by sizing (83 cells up, 30 pin swaps) took it to
 -0.254 ns, TNS -1.917; 73 hold buffers; 4,659 nets routed again.
 
-The ECO's detailed routing then converged to 4 and later 2 violations and
-stayed there over many iterations, and its antenna rounds (78 violations,
-191 diodes in the first) each route the whole design again. At the time of
-this record the ECO stage of e04 was still running, so e04 has no final
-database and no GDS yet, and no full sign-off run was made in this session.
+The ECO's first detailed routing ended with 0 violations. Its first
+antenna round found 78 violations and added 191 diodes, and the detailed
+routing after it went from 7,053 violations to 89, 47, 10, 4 and 2, and then
+stayed at 2 through the router's stubborn-tile iterations. After 24 minutes
+without a new line at the 60th of those the run was stopped (stage eco,
+about 2 h 45 min in). e04 therefore has no final database and no GDS, and no
+full sign-off run was made in this session. Each antenna round routes the
+whole design again; limiting the router's iterations in those rounds, or
+protecting the ECO's new nets before the first routing, is left for the next
+run.
 
 3. s01: the sign-off's timing and layout checks on e04 before the ECO
 =====================================================================
@@ -108,8 +113,11 @@ grid          257,724 supply pins on no net (fill cells, trunk buffers,    The r
               antenna diodes)                                              global_connect; the ECO and finishing stages
                                                                            connect them (not yet checked)
 grid          connected/VSS: 84 pins cut off: clk_leaf_412516007/VSS,      One row at y 1776 um, x 1795 to 2475 um:
-              clkbuf_leaf_126_u_core.est_clk/VSS and 82 more               its Metal1 rail reaches no strap. Open: the
-                                                                           power grid at that edge of the L
+              clkbuf_leaf_126_u_core.est_clk/VSS and 82 more               the grid generator dropped its top rail,
+                                                                           which met the notch's Metal1 obstruction.
+                                                                           The obstructions now start 1 um higher
+                                                                           (commit 6030245); a grid-stage trial has
+                                                                           the rail and both nets connected
 ir            error: currents of clk_trunk_111823 and 207 more cannot be   Follows from the unconnected supply pins
               counted
 antenna       net1565 on Metal3 at _250797_/B2, ratio 213.5 (at most 200)  For the ECO's antenna rounds

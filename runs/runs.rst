@@ -30,7 +30,7 @@ e01    473a4e0   clock tree   -0.87      -2.26       +0.09   --         --     -
 t01    fa939fe   sign-off     -3.22      --          -0.132  --         --     --              trial on the b01 layout: timing, layout, decks
 e02    ee6339f   routing      -0.364     -1.11       +0.006  0          0      --              placed +0.007; detailed route 0; stopped in antennas
 e03    a58bd15-  ECO          -3.126     -195.3      -0.255  0          0      --              extracted after routing; ECO stopped in global route
-e04    1ea2a2e   routing      -0.300     -0.615      +0.053  0          0      --              repeaters; extracted -2.095; ECO sizing -0.254 (estimate)
+e04    1ea2a2e   routing      -0.300     -0.615      +0.053  0          0      --              repeaters; extracted -2.095; ECO stopped at 2 DR markers
 s01    1ea2a2e   sign-off     -2.886     --          -0.323  --         --     1,703,900       timing and layout checks on e04 before the ECO
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 

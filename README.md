@@ -19,7 +19,7 @@ a 64-lead pad ring.
 ![Routed layout before the ECO, run e04](runs/e04_routed.png)
 
 Figures below come from the runs and commits named in the table. The README
-itself is at the commit after 1ea2a2e.
+itself is at the commit after f0eb93f.
 
 ## Targets
 
@@ -34,7 +34,7 @@ from e02 on is that of commit fa939fe.
 | Cells | about 32,000 planned | 74,957 after synthesis (NUM_LANES 2); 103,367 instances at routing, tree, repair and SRAM diodes included | e04 | 1ea2a2e |
 | Setup at slow, 1.08 V, 125 C, 5% OCV | slack >= 0 | +0.014 ns placed; -0.26 ns after the tree; -0.300 ns at global route; extracted after routing -2.095 ns, after the ECO's repair -0.254 ns (TNS -1.92) on its estimates | e04 | 1ea2a2e |
 | Hold at slow and fast | slack >= 0 | +0.064 / +0.053 ns at global route; extracted after routing -0.062 / -0.116 ns, 73 hold buffers in the ECO | e04 | 1ea2a2e |
-| Starting utilization of the L | 52% | 51.1% sized, 57.5% placed | e04 | 1ea2a2e |
+| Starting utilization of the L | 52% | 51.1% sized, 57.7% placed | CI | f0eb93f |
 | Clock insertion from the CLK pad | at most 3.5 ns | 3.87 ns latest flop after the tree, placement parasitics | e04 | 1ea2a2e |
 | Skew over core flops and the nine SRAM clock pins | at most 0.6 ns | not measured on a routed e04 database; 0.771 ns routed in b01 | b01 | 3162025- |
 | Hold buffer area | under 8% of cell area | not measured on e04; 0.94% routed in b01 | b01 | 3162025- |
@@ -50,7 +50,8 @@ with all nine SRAMs, the testbench (twelve runs, all passing), coverage
 and the mutant bars (in CI), a four-state reset simulation of the gate
 netlist, the constraints of the func and shift modes, and the flow through
 placement, which meets setup. CI (`.ci/run` in a fresh clone at 1ea2a2e,
-10 min 23 s) passed. Scan: four chains stitched on the placed database with
+10 min 23 s) passed, and again at f0eb93f with the raised notch obstructions (11 min 48 s; placement
+setup WNS +0.014 ns, 57.7% of the L placed). Scan: four chains stitched on the placed database with
 a shift simulation through them.
 
 RTL freeze: the RTL is frozen at commit fa939fe. The misses that the runs
@@ -61,15 +62,17 @@ Run to the end of detailed routing (e04): clock trunk and trees with
 repeaters on long tree wires, hold repair in both corners at the tree and at
 global route, global routing with no overflow, antenna repair, detailed
 routing with 0 violations. The ECO stage on the extracted database (slew,
-capacitance, fanout, setup by sizing, hold) was still routing its 4,659
-changed nets when this README was written: its detailed routing held 4
-violations over many iterations.
+capacitance, fanout, setup by sizing, hold) was routing its 4,659
+changed nets when it was stopped: after its first antenna round the
+router stayed at 2 violations through its stubborn-tile iterations, with no
+new line for 24 minutes.
 
 Open:
 - The full `signoff run` in both modes has not been made on a complete
   layout: neither e03 nor e04 reached a GDS in this session (e03's ECO stayed
   in incremental global routing for over 80 minutes and was stopped; e04's
-  ECO routing was still converging). signoff/pending therefore has no rows:
+  ECO routing stalled at 2 violations and was stopped). signoff/pending
+  therefore has no rows:
   no full run has listed the misses.
 - Setup after extraction: -2.095 ns before the ECO, -0.254 ns after its
   sizing repair (SRAM read-data registers), not yet confirmed on routed
@@ -89,7 +92,10 @@ Open:
 - The sign-off's timing and layout checks on e04 before the ECO (run s01,
   see runs/e03_e04_full_runs.rst) found, besides setup, hold and slew that
   the ECO works on: one row under the notch (y 1776 um) whose VSS rail
-  reaches no strap (84 cells cut off), so the IR check cannot run; recovery
+  was dropped by the grid generator where it met the notch's Metal1
+  obstruction (84 cells cut off), so the IR check could not run (mended in
+  the floorplan at commit 6030245 and seen on a trial of the grid stage,
+  not yet through a full run); recovery
   -0.847 ns from the core reset synchronizer; removal -0.30 ns from RST_N in
   the shift mode; no bound on the crossings into two SCD pins, which the
   false path of specification section 9.3 hides from a set_max_delay; and
