@@ -108,12 +108,21 @@ set_output_delay 0.0 -clock core_clk $async_outputs
 set_max_delay 8.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
-# Function mode holds SCAN_EN at 0, so no scan flop takes its scan input
-# and the chains carry nothing, also where they pass between domains. The
-# proof is in the specification, section 9.3: every scan flop's SCE comes
-# from the SCAN_EN pad through buffers only (floorplan check, item
-# scan_flops). The shift mode times these pins.
-set_false_path -to [get_pins -hierarchical */SCD]
+# Function mode holds SCAN_EN at 0, so no scan flop takes its scan input.
+# Within a domain the scan paths are timed as they stand: they are short
+# and take no exception. Where a chain passes from one domain to another
+# (through its lockup latch) the path is a crossing like the others: its
+# delay is bounded to one core period and it has no hold, since the scan
+# input is not taken in this mode (specification, section 9.3: every scan
+# flop's SCE comes from the SCAN_EN pad through buffers only, floorplan
+# check item scan_flops). The shift mode times these paths on one clock.
+foreach capture {core_clk smp_clk spi_clk} {
+  set launch [get_clocks [lsearch -all -inline -not -exact {core_clk smp_clk spi_clk} $capture]]
+  set scan_data [get_pins -quiet -of_objects [all_registers -edge_triggered -clock $capture] -filter "name == SCD"]
+  if {[llength $scan_data] == 0} continue
+  set_max_delay 8.0 -ignore_clock_latency -from $launch -to $scan_data
+  set_false_path -hold -from $launch -to $scan_data
+}
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -87,6 +87,8 @@ report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 set before [net_signatures]
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 # The clock tree's wide rule is taken off before the incremental route: in a
 # trial ECO the global router dropped the rule on one clock net (GRT-0273)
 # and then stopped with a heap underflow (GRT-0183). The trunk's wires keep
@@ -132,7 +134,21 @@ report_slack "after electrical repair"
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 4 -verbose
 report_slack "after setup repair"
 if {1e9 * [sta::worst_slack_cmd min] < 0.03} { repair_timing -hold -hold_margin 0.03 -verbose }
+# Only new and resized cells move: every other cell is locked while the
+# rows are legalized, so that their nets keep their wires (e04: 4,659 nets
+# were routed again after an unlocked legalization).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "ECO: [llength $locked] cells held in place during legalization"
 check_placement -verbose
 set after [net_signatures]
 set changed 0
@@ -149,26 +165,15 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-set trunk_nets {}
 if {$changed > 0} {
   set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
-  # The trunk's nets are dont_touch, but a diode on them is only a load:
-  # the 1 mm trunk net took an antenna violation in e02 (ODB-0373).
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
-  }
-  for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $reports/eco_antennas.txt]} break
-    remove_fillers
-    set repaired [repair_antennas sg13g2_antennanp -iterations 1]
-    filler_placement $fill_cells
-    if {!$repaired} break
-    detailed_route {*}$route_args
-  }
+  # The antenna rounds' routes are bounded to 30 iterations: in e04 the
+  # route after the first round sat at 2 violations for over 20 minutes.
+  # What such a route leaves stands in the sign-off's DRC count.
+  antenna_rounds $reports/eco_antennas.txt $fill_cells [concat $route_args -droute_end_iter 30]
 }
-foreach net $trunk_nets { $net setDoNotTouch 1 }
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 puts "ECO nets changed: $changed"
-
+global_connect
 write_db $build/eco.odb

@@ -54,3 +54,29 @@ foreach macro $macros {
 proc kit_dont_use {} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 }
+
+# ----------------------------------------------------------------------------
+# Antenna rounds after a detailed route
+# ----------------------------------------------------------------------------
+
+# Diodes for what the router left, then the changed nets are routed again;
+# the fill makes way for the diodes and closes the rows again, and is
+# joined to the supplies each time. The trunk's nets are dont_touch, but a
+# diode on them is only a load: the 1 mm trunk net took an antenna
+# violation in e02 (ODB-0373).
+proc antenna_rounds {report fill_cells route_args} {
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $report]} break
+    remove_fillers
+    set repaired [repair_antennas sg13g2_antennanp -iterations 1]
+    filler_placement $fill_cells
+    global_connect
+    if {!$repaired} break
+    detailed_route {*}$route_args
+  }
+  foreach net $trunk_nets { $net setDoNotTouch 1 }
+}

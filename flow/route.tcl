@@ -177,20 +177,24 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # ----------------------------------------------------------------------------
-# Repair at global route, only where the tree's repair did not hold
+# Repair at global route
 # ----------------------------------------------------------------------------
 
-set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
-set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  global_route -start_incremental
-  if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.05 -max_passes 2 -verbose }
-  repair_timing -hold -hold_margin 0.05 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_slack "global route repair"
-}
+# Slew, capacitance and fanout are repaired on the global routes first: the
+# estimates of placement missed long nets that buf_1 fanout buffers drive
+# (e03: slews up to 3.4 ns and -3.1 ns of setup once extracted, where the
+# global-route estimate read -0.36). Setup and hold follow where the tree's
+# repair did not hold.
+global_route -start_incremental
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical_before.txt
+repair_design -verbose
+report_slack "global route electrical repair"
+if {1e9 * [sta::worst_slack_cmd max] < 0.0} { repair_timing -setup -setup_margin 0.05 -max_passes 2 -verbose }
+if {1e9 * [sta::worst_slack_cmd min] < 0.05} { repair_timing -hold -hold_margin 0.05 -verbose }
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "global route repair"
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -221,24 +225,8 @@ set route_args [list \
   -verbose              1]
 detailed_route {*}$route_args
 
-# Diodes for what the router left, then route the changed nets again. The
-# fill makes way for them and closes the rows again.
-# The trunk's nets are dont_touch, but a diode on them is only a load:
-# the 1 mm trunk net took an antenna violation in e02 (ODB-0373).
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} { lappend trunk_nets $net; $net setDoNotTouch 0 }
-}
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $reports/route_antennas.txt]} break
-  remove_fillers
-  set repaired [repair_antennas sg13g2_antennanp -iterations 1]
-  filler_placement $fill_cells
-  if {!$repaired} break
-  detailed_route {*}$route_args
-}
-
-foreach net $trunk_nets { $net setDoNotTouch 1 }
+antenna_rounds $reports/route_antennas.txt $fill_cells $route_args
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 
+global_connect
 write_db $build/route.odb
