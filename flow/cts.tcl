@@ -10,7 +10,7 @@ file mkdir $reports
 
 read_db $build/stitch.odb
 kit_dont_use
-source $platform/setRC.tcl
+corner_rc $platform
 read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]

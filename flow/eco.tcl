@@ -22,7 +22,7 @@ file mkdir $reports
 
 read_db $build/route.odb
 kit_dont_use
-source $platform/setRC.tcl
+corner_rc $platform
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -70,7 +70,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # As in the finishing stage, the timer reads the SPEF back from its file.
-read_spef $build/eco/routed.spef
+read_corner_spefs $build/eco/routed.spef
 report_slack "routed"
 
 set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]

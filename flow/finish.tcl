@@ -10,7 +10,7 @@ file mkdir $reports
 
 read_db $build/eco.odb
 kit_dont_use
-source $platform/setRC.tcl
+corner_rc $platform
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -54,7 +54,7 @@ write_sdc     $build/final.sdc
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_spefs $build/final.spef
 
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

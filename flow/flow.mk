@@ -48,7 +48,7 @@ define run_stage
 	fi
 endef
 
-KIT_SCRIPT = flow/kit.tcl
+KIT_SCRIPT = flow/kit.tcl flow/parasitics.tcl
 FUNC_SDC   = constraints/func.sdc
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 set_thread_count $::env(NUM_THREADS)
+source flow/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Physical views, only for a new database

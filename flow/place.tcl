@@ -7,7 +7,7 @@ source flow/kit.tcl
 read_db $::env(FLOW_BUILD)/pdn.odb
 kit_dont_use
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+corner_rc $platform
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports

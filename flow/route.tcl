@@ -10,7 +10,7 @@ file mkdir $reports
 
 read_db $build/cts.odb
 kit_dont_use
-source $platform/setRC.tcl
+corner_rc $platform
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

@@ -6,8 +6,9 @@
 # latencies. Settings come from the environment:
 #   CLOCK_CORNER  slow, typ or fast
 #   CLOCK_ODB     routed database, build/flow/final.odb by default
-#   CLOCK_SPEF    parasitics of that corner; without it the database is
-#                 extracted here with the kit's OpenRCX rules (nominal)
+#   CLOCK_SPEF    nominal parasitics of the database; without it the
+#                 database is extracted here with the kit's OpenRCX rules.
+#                 Either is scaled to the corner (flow/parasitics.tcl).
 #   CLOCK_REPORT  report file, build/flow/reports/clock_CORNER.txt by default
 #   CLOCK_PLACED  1 to judge an unrouted database from placement estimates
 
@@ -68,11 +69,12 @@ if {[catch {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+if {[catch { source flow/parasitics.tcl } message]} { fail $message }
 if {[info exists ::env(CLOCK_SPEF)]} {
-  if {[catch { read_spef $::env(CLOCK_SPEF) } message]} { fail $message }
+  if {[catch { read_spef [corner_spef $::env(CLOCK_SPEF) $corner] } message]} { fail $message }
   set source "SPEF $::env(CLOCK_SPEF)"
 } elseif {$placed} {
-  source $platform/setRC.tcl
+  if {[catch { corner_rc $platform $corner } message]} { fail $message }
   estimate_parasitics -placement
   set source "placement estimate"
 } else {
@@ -84,9 +86,9 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   if {[catch {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_spef [corner_spef $spef $corner]
   } message]} { fail $message }
-  set source "OpenRCX, nominal rules"
+  set source "OpenRCX, kit rules scaled to the corner"
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 
 source flow/kit.tcl
 read_db $::env(BAD_CLOCK_IN)
-source $platform/setRC.tcl
+corner_rc $platform
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
