@@ -466,6 +466,10 @@ pipelined to fit. At synthesis, with ideal wires, every register-to-register
 path is held to 5.3 ns, which leaves about 1.8 ns for placed wires and
 repair.
 
+Wire capacitance is taken 12% above nominal at the slow corner and 12% below
+at the fast corner, in the flow's estimates and in every extracted timing
+run, so that repair works on the parasitics that sign-off times.
+
 9.2 Beam SRAM read
 ------------------
 
@@ -498,18 +502,26 @@ ENS_READY out                         -ignore_clock_latency,               insid
                                       set_false_path -hold
 Gray pointers of the sample FIFO,     set_max_delay 8.0,                   Synchronized crossings. The bound keeps the
 SPI request and acknowledge toggles   set_false_path -hold                 bits of one pointer within one core period
-Every scan flop's SCD pin (func       set_false_path -to                   Proof below: no scan flop takes SCD in func
-mode only)
+Scan paths from one domain to a     set_max_delay 8.0                    A chain that changes domain passes a lockup
+scan flop of another (func mode       -ignore_clock_latency,               latch. The func mode never takes SCD (below)
+only)                                 set_false_path -hold
 ====================================  ===================================  ===============================================
 
-The false path to the SCD pins in the func mode rests on two facts. The func
-mode holds SCAN_EN at 0 by case analysis. The floorplan check
-(``make check_floorplan``, item scan_flops, run by CI on the placed
-database) finds every flop a scan flop whose SCE pin is driven from the
-SCAN_EN pad through buffers only, and fails otherwise; after placement the
-flow adds only buffers and hold buffers on that net. An sg13g2 scan flop with
-SCE at 0 captures D, so no path ends at SCD in that mode. The shift mode
-times the SCD pins in full.
+Scan paths within one domain take no exception in the func mode. The
+crossing scan paths are bounded like the other crossings, and their hold is
+not checked, which rests on two facts. The func mode holds SCAN_EN at 0 by
+case analysis. The floorplan check (``make check_floorplan``, item
+scan_flops, run by CI on the placed database) finds every flop a scan flop
+whose SCE pin is driven from the SCAN_EN pad through buffers only, and fails
+otherwise; after placement the flow adds only buffers and hold buffers on
+that net. An sg13g2 scan flop with SCE at 0 captures D, so no value at SCD
+is taken in that mode. The shift mode times every scan path on one clock.
+
+In the shift mode the tester drives its inputs between 5.0 and 10.0 ns after
+the CLK edge at the pin, and samples the outputs with 10.0 ns of setup and no
+hold. An earliest change at the edge itself would need the whole clock
+insertion in delay cells at the first flops, which the func mode's SPI_MOSI
+budget and RST_N bound cannot carry.
 
 The SCAN_OUT pads are gated by TEST_MODE, which is held at 0 in the func
 mode, so they need no functional budget. RST_N is the one written exception
