@@ -45,13 +45,9 @@ set_timing_derate -late  1.05 -net_delay
 # Tester budgets on scan_clk
 # ----------------------------------------------------------------------------
 
-# The tester drives its inputs between 5 and 10 ns after the CLK edge. With
-# an earliest change at the edge itself, hold at the first flops needed the
-# whole clock insertion (about 3.7 ns) in delay cells, which then broke the
-# function mode's SPI_MOSI budget and RST_N bound (e04 after the tree).
 set scan_clock [list -clock scan_clk]
 set tester_inputs [get_ports {RST_N SMP_CLK SMP_VALID SMP_D[*] SPI_SCK SPI_CS_N SPI_MOSI SYNC_IN SCAN_EN SCAN_IN[*]}]
 set_input_delay {*}$scan_clock -max 10.0 $tester_inputs
-set_input_delay {*}$scan_clock -min 5.0  $tester_inputs
+set_input_delay {*}$scan_clock -min 0.0  $tester_inputs
 set_output_delay {*}$scan_clock -max 10.0 [all_outputs]
 set_output_delay {*}$scan_clock -min 0.0  [all_outputs]

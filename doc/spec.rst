@@ -517,11 +517,12 @@ otherwise; after placement the flow adds only buffers and hold buffers on
 that net. An sg13g2 scan flop with SCE at 0 captures D, so no value at SCD
 is taken in that mode. The shift mode times every scan path on one clock.
 
-In the shift mode the tester drives its inputs between 5.0 and 10.0 ns after
-the CLK edge at the pin, and samples the outputs with 10.0 ns of setup and no
-hold. An earliest change at the edge itself would need the whole clock
-insertion in delay cells at the first flops, which the func mode's SPI_MOSI
-budget and RST_N bound cannot carry.
+In the shift mode the tester's inputs may change from the CLK edge at the pin
+on, and the clock reaches the flops about 3.7 ns later. Hold from an input
+pin therefore needs about that much delay. On SPI_MOSI, SPI_CS_N and RST_N
+that delay breaks the func mode's 5 ns SPI budget and the 8 ns reset bound,
+so the flow leaves their shift-mode hold unrepaired, and it stands as an
+open item of the shift mode.
 
 The SCAN_OUT pads are gated by TEST_MODE, which is held at 0 in the func
 mode, so they need no functional budget. RST_N is the one written exception

@@ -34,6 +34,12 @@ estimate_parasitics -placement
 
 # Function mode holds SCAN_EN low, so the scan inputs got no hold repair
 # there. Shift mode leaves it free and times every chain link.
+# The tester's inputs may change at the CLK edge, and the clock reaches the
+# flops about 3.7 ns later, so hold from an input pin needs that much delay.
+# On SPI_MOSI, SPI_CS_N and RST_N this breaks the function mode's 5 ns SPI
+# budget and 8 ns reset bound (e04: -0.86 and -1.67 ns after the tree), so
+# their shift-mode hold is left unrepaired here and listed as open.
+set_false_path -hold -from [get_ports {SPI_MOSI SPI_CS_N RST_N}]
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
