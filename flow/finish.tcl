@@ -26,7 +26,16 @@ filler_placement $fill_cells
 set after [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]]
 puts "filler cells: $before, added now: [expr {$after - $before}]"
 check_placement -verbose
+
+# global_connect skips dont_touch cells (ODB-0383), which left the trunk's
+# buffers on no supply net in s01, so their mark is lifted for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} { lappend held $inst; $inst setDoNotTouch 0 }
+}
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+puts "supplies joined, [llength $held] dont_touch cells among them"
 
 # ----------------------------------------------------------------------------
 # Checks
