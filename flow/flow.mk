@@ -83,7 +83,8 @@ stitch: place
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a database with a cell or a strap in the notch
+# The check must reject a database with a cell or a strap in the notch, and
+# one with a scan enable that passes an inverter
 check_floorplan_fails: place
 	@mkdir -p $(FLOW_BUILD)/tests
 	$(OPENROAD) tests/cases/cell_in_notch.tcl > $(FLOW_BUILD)/tests/cell_in_notch.log 2>&1
@@ -97,6 +98,14 @@ check_floorplan_fails: place
 	  echo "check_floorplan passed a strap in the notch"; exit 1; \
 	else \
 	  echo "check_floorplan rejected the strap in the notch, as it must"; \
+	fi
+	$(OPENROAD) tests/cases/sce_inverted.tcl > $(FLOW_BUILD)/tests/sce_inverted.log 2>&1
+	@if CHECK_DB=$(FLOW_BUILD)/tests/sce_inverted.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/sce_inverted_check.log; then \
+	  echo "check_floorplan passed an inverted scan enable"; exit 1; \
+	elif grep -q "^FAIL scan_flops" $(FLOW_BUILD)/tests/sce_inverted_check.log; then \
+	  echo "check_floorplan rejected the inverted scan enable, as it must"; \
+	else \
+	  echo "check_floorplan failed without judging scan_flops"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -305,10 +305,11 @@ check macro_stacks {
 # ----------------------------------------------------------------------------
 
 # Every flop is a scan flop whose enable comes from the SCAN_EN pad, through
-# buffers at most; so does every clock gate's test enable.
+# buffers and hold delay cells at most; so does every clock gate's test
+# enable. The shift mode's hold repair puts delay cells on that tree.
 proc driven_by_scan_enable {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set driver $other }
@@ -316,7 +317,8 @@ proc driven_by_scan_enable {iterm} {
     if {$driver eq ""} { return 0 }
     set inst [$driver getInst]
     if {[$inst getName] eq "u_pad_SCAN_EN"} { return 1 }
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+        ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} { return 0 }
     set net [[$inst findITerm A] getNet]
   }
   return 0
