@@ -220,16 +220,30 @@ for level, (layer, pin) in enumerate([(8, 2), (10, 2), (30, 2), (50, 2), (67, 2)
 # strips of drawn metal instead: 0.2 um wide (Mn.a), on the routing track
 # (pitch 0.48 um in x for Metal2 and Metal4, 0.42 um in y for Metal3),
 # 0.21 um from other metal (Mn.b), 0.24 um from metal wider than 0.39 um
-# (Mn.e), 0.42 um from filler (MFil.c), and at least 0.72 um long (Mn.d).
-# They stand alone and join no net.
+# (Mn.e), 0.60 um from metal wider than 10 um (Mn.f), 0.42 um from filler
+# (MFil.c), at least 0.72 um long (Mn.d), with their ends on the 5 nm grid.
+# They stand alone and join no net. Region.sized is given its mode, so that
+# two integers are read as dx and dy and not as a size and a mode: without
+# it the e05 stream's Metal3 strips came out unshrunk, 0.1 um too close to
+# their neighbours (11,965 M3Fil.c and 28 M3.b markers), and the strips'
+# ends lay off the 5 nm grid (4.0 million Offgrid markers).
 track_layers = ((2, 10, True, 0.48), (3, 30, False, 0.42), (4, 50, True, 0.48))
 half = um(0.1)
+grid = um(0.005)
+
+
+def on_grid(value, direction):
+    """The grid point nearest to value, up for 1 and down for -1."""
+    return -((-value) // grid) * grid if direction > 0 else (value // grid) * grid
+
+
 for level, layer, vertical, pitch in track_layers:
     metal = (drawn(layer, 0) + drawn(layer, 2)).merged()
     wide = metal.sized(-um(0.195)).sized(um(0.195))
-    room = frame - metal.sized(um(0.21)) - wide.sized(um(0.24)) - drawn(layer, 22).sized(um(0.42)) \
-        - keep_outs[level].sized(um(0.42))
-    centre = room.sized(-half, 0) if vertical else room.sized(0, -half)
+    very_wide = metal.sized(-um(5.0)).sized(um(5.0))
+    room = frame - metal.sized(um(0.21)) - wide.sized(um(0.24)) - very_wide.sized(um(0.60)) \
+        - drawn(layer, 22).sized(um(0.42)) - keep_outs[level].sized(um(0.42))
+    centre = room.sized(-half, 0, 2) if vertical else room.sized(0, -half, 2)
     box = frame.bbox()
     lines = pya.Region()
     if vertical:
@@ -241,12 +255,16 @@ for level, layer, vertical, pitch in track_layers:
     strips = pya.Region()
     for piece in (centre & lines).merged().each():
         edge = piece.bbox()
+        # A piece that the room's edge cuts along the line is left out: its
+        # middle is off the track and off the grid.
+        if (edge.width() if vertical else edge.height()) < 2:
+            continue
         if vertical:
             middle = (edge.left + edge.right) // 2
-            strip = pya.Box(middle - half, edge.bottom + 2, middle + half, edge.top - 2)
+            strip = pya.Box(middle - half, on_grid(edge.bottom, 1), middle + half, on_grid(edge.top, -1))
         else:
             middle = (edge.bottom + edge.top) // 2
-            strip = pya.Box(edge.left + 2, middle - half, edge.right - 2, middle + half)
+            strip = pya.Box(on_grid(edge.left, 1), middle - half, on_grid(edge.right, -1), middle + half)
         if max(strip.width(), strip.height()) >= um(0.72):
             strips.insert(strip)
     top.shapes(layout.layer(layer, 0)).insert(strips)
