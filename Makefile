@@ -31,8 +31,10 @@ bench:
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
-early: place
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+# On the stitched database: the bounds of the scan crossings in the func
+# mode name paths that exist only once the chains are stitched
+early: stitch
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/stitch.odb --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Reset check of the gate netlist
