@@ -32,6 +32,10 @@ e02    ee6339f   routing      -0.364     -1.11       +0.006  0          0      -
 e03    a58bd15-  ECO          -3.126     -195.3      -0.255  0          0      --              extracted after routing; ECO stopped in global route
 e04    1ea2a2e   routing      -0.300     -0.615      +0.053  0          0      --              repeaters; extracted -2.095; ECO stopped at 2 DR markers
 s01    1ea2a2e   sign-off     -2.886     --          -0.323  --         --     1,703,900       timing and layout checks on e04 before the ECO
+t05    b550304   ECO          --         --          --      --         98     --              locked ECO on e04: 1,015 nets; routing stalled
+e05    246db5f   GDS          -1.808     -150.9      -0.127  0          0      1,720,597       first filled GDS; corner-scaled parasitics
+s02    246db5f   sign-off     -1.808     -150.9      -1.569  --         4.0 M  1,720,597       killed for memory reading its DRC report
+s03    0e591f4   sign-off     -1.808     -150.9      -1.569  --         147    1,720,597       full run, both modes: FAIL (drc), LVS pass
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -40,4 +44,5 @@ uncommitted; a minus sign marks a run on the work that led to the commit.
 The records are titled by run: "r01: first synthesis and the lane count",
 "r02: testbench and mutants", "p01 to p03: placement timing" and
 "b01 to c02: clock tree and routing", "e01, f01, t01 and x01: clock-gate enables and the trials",
-"e03 and e04: full runs to GDS and the sign-off".
+"e03 and e04: full runs to GDS and the sign-off",
+"e05 and s02: first complete layout, sign-off".
