@@ -70,7 +70,7 @@ placement, structure, grid, crossings, equiv, macros, parasitics, corners,
 constrained, sdc, exceptions, coverage, gatesim, power, ir, mutants,
 rtl, lvs and goals.
 
-RTL freeze: the RTL is frozen at commit fa939fe. The misses of e05 and s02
+RTL freeze: the RTL is frozen at commit fa939fe. The misses of e05 and s03
 are for the back end to close (clock tree, SRAM taps, the ECO), not for the
 RTL.
 
