@@ -214,7 +214,14 @@ foreach pin_name [lsort -unique $violating_pins] {
 }
 puts "ECO: [llength $done_nets] nets over their slew or capacitance limit, $strong_drivers buffers made buf_8, $driver_buffers buf_8 placed beside their drivers"
 
+# New nets have no extracted parasitics, so the timer sees them without
+# wire. In e08 this stage split nets that antenna diodes had taken past the
+# fanout limit with buf_1 cells, timed them at 0.000 ns, and the routed
+# result read -3.170 ns with 163 and 285 fF on two of those buf_1 cells.
+# The repair buffers here are buf_4 and larger.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design
+strengthen_reset_trees
 report_slack "after electrical repair"
 # Setup by resizing and pin swaps alone: buffering, cloning and buffer
 # removal rebuild nets from global routes, which a routed database read

@@ -87,3 +87,47 @@ proc antenna_rounds {report fill_cells route_args} {
   }
   foreach net $trunk_nets { $net setDoNotTouch 1 }
 }
+
+# ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+
+# repair_design builds the reset trees from buf_1 and buf_2 cells sized on
+# placement estimates. Routed, one such tree took the core reset 9.7 ns
+# from its synchronizer to the last of 1,524 flops, and recovery failed by
+# 1.9 ns (s04, 348 fF on a buf_1). Every buffer that feeds a reset pin,
+# directly or through other buffers, becomes a buf_8 where it drives
+# another buffer of the tree and at least a buf_4 at the leaves.
+proc strengthen_reset_trees {} {
+  set tree [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set term [$inst findITerm RESET_B]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      if {[dict exists $tree [$driver getName]]} break
+      dict set tree [$driver getName] $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set resized 0
+  dict for {name inst} $tree {
+    set inner 0
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal] && [dict exists $tree [[$load getInst] getName]]} { set inner 1 }
+    }
+    set master [[$inst getMaster] getName]
+    set target [expr {$inner ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    regexp {sg13g2_buf_(\d+)} $master -> size
+    regexp {sg13g2_buf_(\d+)} $target -> target_size
+    if {$size >= $target_size} continue
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $target
+    incr resized
+  }
+  puts "reset trees: [dict size $tree] buffers, $resized made stronger"
+}

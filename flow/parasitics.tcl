@@ -21,6 +21,16 @@ set ::corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 # takes the layers' values in those shares instead.
 set ::clock_layer_share {Metal2 0.24 Metal3 0.22 Metal4 0.26 Metal5 0.28}
 
+# Signal wires on Metal2 to Metal5 take the capacitance per micron that
+# e08's extraction gives them: a least-squares fit of 39,038 routed nets'
+# SPEF capacitance on their wire length by layer (median error 9%). The
+# platform's Metal5 value is half of it (0.086 against 0.182 fF/um), and
+# long nets run on Metal5 here, so global-route timing read the worst path
+# +0.60 ns where extraction read -1.79 ns. The tree stage's clock wire
+# keeps the platform's layer values in the shares above, because the tree
+# is balanced on that estimate as calibrated in e05.
+set ::signal_layer_cap {Metal2 1.58e-04 Metal3 1.86e-04 Metal4 1.44e-04 Metal5 1.82e-04}
+
 proc corner_rc {platform {single ""}} {
   set channel [open $platform/setRC.tcl]
   set lines [split [read $channel] \n]
@@ -31,6 +41,9 @@ proc corner_rc {platform {single ""}} {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
     if {[regexp -- {-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]} {
       dict set layer_rc $layer [list $res $cap]
+      if {[dict exists $::signal_layer_cap $layer]} {
+        regsub -- {-capacitance\s+\S+} $line "-capacitance [dict get $::signal_layer_cap $layer]" line
+      }
     }
     if {[regexp -- {set_wire_rc\s+-clock} $line]} continue
     foreach corner [expr {$single eq "" ? {slow fast} : [list $single]}] {

@@ -38,6 +38,7 @@ unset_case_analysis [get_ports {TEST_MODE SCAN_EN}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {TEST_MODE SCAN_EN}]
+strengthen_reset_trees
 
 detailed_placement
 

@@ -189,7 +189,10 @@ global_route -start_incremental
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical_before.txt
 repair_design -verbose
 report_slack "global route electrical repair"
-if {1e9 * [sta::worst_slack_cmd max] < 0.0} { repair_timing -setup -setup_margin 0.05 -max_passes 2 -verbose }
+# With the extracted layer capacitance, the global-route estimate now reads
+# e08's worst paths within 0.3 ns of extraction (-1.48 against -1.79 ns),
+# where it read them 2.4 ns better before, so repair here has more to do.
+if {1e9 * [sta::worst_slack_cmd max] < 0.0} { repair_timing -setup -setup_margin 0.05 -max_passes 4 -verbose }
 if {1e9 * [sta::worst_slack_cmd min] < 0.05} { repair_timing -hold -hold_margin 0.05 -verbose }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
