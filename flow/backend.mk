@@ -63,3 +63,40 @@ backend_checks: finish
 # Each back-end check must fail on a layout made to break it
 backend_checks_fails: cts
 	tests/backend/run_bad_inputs.sh $(FLOW_BUILD)/cts.odb
+
+# ----------------------------------------------------------------------------
+# Package map
+# ----------------------------------------------------------------------------
+
+# The map reads a finished layout as it stands and rebuilds nothing, so a run
+# folder can be mapped from any checkout. The run is named after the folder
+# that holds FLOW_BUILD unless RUN_NAME is given.
+RUN_NAME      ?= $(notdir $(patsubst %/flow,%,$(or $(realpath $(FLOW_BUILD)),$(abspath $(FLOW_BUILD)))))
+PACKAGE_TESTS := build/tests/package
+
+.PHONY: package package_fails
+
+package:
+	python3 scripts/package_map.py $(FLOW_BUILD)/final.def --run $(RUN_NAME) --out doc/package.rst
+
+# The map must accept the ring copied from the layout and refuse it with a
+# supply pad missing, a pad beside the notch, a bond pad missing or a line
+# cut short. The copies go to build/, never into the run folder.
+package_fails:
+	python3 tests/package/make_bad_ring.py $(FLOW_BUILD)/final.def $(PACKAGE_TESTS)
+	python3 scripts/package_map.py $(PACKAGE_TESTS)/ring.def --run $(RUN_NAME) --out $(PACKAGE_TESTS)/ring.rst
+	@status=0; \
+	for case in "no_supply:21 supply pads" "notch_pad:faces the notch" "no_bond:has no bond pad" "garbled:cannot parse"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  log=$(PACKAGE_TESTS)/$$name.log; \
+	  if python3 scripts/package_map.py $(PACKAGE_TESTS)/$$name.def --run $(RUN_NAME) --out $(PACKAGE_TESTS)/$$name.rst > $$log 2>&1; then \
+	    echo "package_map passed $$name"; status=1; \
+	  elif grep -q "^FAIL package_map: .*$$expected" $$log; then \
+	    grep "^FAIL" $$log; \
+	    echo "package_map rejected $$name, as it must"; \
+	  else \
+	    cat $$log; \
+	    echo "package_map failed on $$name without '$$expected'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
