@@ -63,3 +63,56 @@ backend_checks: finish
 # Each back-end check must fail on a layout made to break it
 backend_checks_fails: cts
 	tests/backend/run_bad_inputs.sh $(FLOW_BUILD)/cts.odb
+
+# ----------------------------------------------------------------------------
+# Views for chip integration
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff_fails
+
+HANDOFF_DIR   ?= $(FLOW_BUILD)/handoff
+HANDOFF_PARTS := gds lef lib netlist spef sdc logs
+HANDOFF_RUN   := $(OPENROAD) scripts/handoff.tcl
+HANDOFF_ENV    = FLOW_BUILD=$(abspath $(FLOW_BUILD)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/lib/func_model.sdc
+
+# The timing models are made from a copy of the function constraints
+# without set_driving_cell, because write_timing_model would count the
+# driver of the clock port into every arc. The three corners run at once,
+# one thread each, next to the session for the abstract and netlists.
+
+handoff: gds
+	@if [ $(abspath $(HANDOFF_DIR)) = $(abspath $(FLOW_BUILD)) ]; then echo "HANDOFF_DIR must not be the run folder"; exit 1; fi
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_PARTS))
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_PARTS))
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/gds/$(DESIGN).gds
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	{ echo "# func_model.sdc: constraints/func.sdc without set_driving_cell, written by make handoff"; \
+	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $(HANDOFF_DIR)/lib/func_model.sdc
+	ln -s $(abspath $(FLOW_BUILD))/final.spef $(HANDOFF_DIR)/spef/$(DESIGN).spef
+	@status=0; pids=; \
+	for corner in slow typ fast; do \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(HANDOFF_ENV) $(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/views.log 2>&1 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	rm -f $(HANDOFF_DIR)/spef/$(DESIGN).spef; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(HANDOFF_DIR)/logs/*.log; fi; \
+	scripts/handoff_check.sh $(HANDOFF_DIR) $(DESIGN) | tee $(HANDOFF_DIR)/logs/check.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
+
+# The check must reject a hand-off folder with one view removed and one
+# left empty
+handoff_fails: handoff
+	@rm -rf $(HANDOFF_DIR)_bad
+	@cp -rs $(abspath $(HANDOFF_DIR)) $(HANDOFF_DIR)_bad
+	@rm $(HANDOFF_DIR)_bad/lib/$(DESIGN)_fast.lib
+	@rm $(HANDOFF_DIR)_bad/netlist/$(DESIGN).v && touch $(HANDOFF_DIR)_bad/netlist/$(DESIGN).v
+	@if scripts/handoff_check.sh $(HANDOFF_DIR)_bad $(DESIGN) > $(HANDOFF_DIR)_bad.log; then \
+	  echo "handoff_check passed a folder without the fast timing model"; exit 1; \
+	elif grep -q "_fast.lib is missing" $(HANDOFF_DIR)_bad.log && grep -q "$(DESIGN).v is empty" $(HANDOFF_DIR)_bad.log; then \
+	  grep '^FAIL' $(HANDOFF_DIR)_bad.log; \
+	  echo "handoff_check rejected the missing and the empty view, as it must"; \
+	else \
+	  cat $(HANDOFF_DIR)_bad.log; echo "handoff_check failed without naming both views"; exit 1; \
+	fi
+	@rm -rf $(HANDOFF_DIR)_bad

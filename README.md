@@ -133,7 +133,10 @@ for the stages (each reruns only when the content of its inputs changes),
 their bad-input tests), `make backend_checks` for the clock check in both modes at every corner,
 the hold-buffer and utilization checks and the floorplan check on the
 routed database (`make backend_checks_fails` for the clock and hold-buffer
-checks' bad-input tests), `make cases` to
+checks' bad-input tests), `make handoff` for the views of chip integration
+(GDS, LEF, Liberty at three corners, netlists, SPEF and SDC, described in the
+integration notes) and `make handoff_fails` for its check's bad-input test,
+`make cases` to
 regenerate the test cases from the model, and `make signoff`, which
 rebuilds everything to GDS and runs the sign-off command and the project's
 own checks. Build output goes to build/.
