@@ -586,7 +586,7 @@ ENS_READY out                         -ignore_clock_latency,               insid
                                       set_false_path -hold
 Gray pointers of the sample FIFO,     set_max_delay 8.0,                   Synchronized crossings. The bound keeps the
 SPI request and acknowledge toggles   set_false_path -hold                 bits of one pointer within one core period
-Scan paths from one domain to a     set_max_delay 8.0                    A chain that changes domain passes a lockup
+Scan paths from one domain to a       set_max_delay 8.0                    A chain that changes domain passes a lockup
 scan flop of another (func mode       -ignore_clock_latency,               latch. The func mode never takes SCD (below)
 only)                                 set_false_path -hold
 ====================================  ===================================  ===============================================

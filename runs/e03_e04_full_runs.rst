@@ -128,7 +128,8 @@ slack         setup/func/slow -2.886 ns (620 endpoints); recovery/func/    Setup
               slow -0.847 ns from u_rst_core.stage[1] (211 endpoints);     own estimate). Recovery: the core reset's
               hold/func -0.094 to -0.098 ns at result_ram inputs;          tree, open. Hold: the ECO's 73 buffers.
               hold/shift -0.108 to -0.173 ns (SCD pins, SPI_MOSI);         Removal in shift from RST_N: open
-              removal/shift -0.30 to -0.32 ns, RST_N to u_rst_por.stage[1]
+              removal/shift -0.30 to -0.32 ns, RST_N to
+              u_rst_por.stage[1]
 constrained   crossings/func: smp_clk to core_clk and spi_clk to core_clk  The false path to the SCD pins (specification
               have no bound on the paths to the SCD pins of                section 9.3) overrides a bound; the tool asks
               u_smp.read_bin[2] and u_regs.buf_ens[5]                      for set_max_delay -ignore_clock_latency there.

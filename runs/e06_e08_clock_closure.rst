@@ -19,18 +19,18 @@ The clock check (``scripts/clock_check.tcl``) now splits every flop's clock
 path into stages. On e05's routed database with its extracted SPEF at the
 slow corner it gave:
 
-==========  =========  ==========  ===========================
-Stage       Mean (ps)  Latest (ps) Note
-==========  =========  ==========  ===========================
-pad         433        433         board buf_4 and CLK pad
+==========  =========  ===========  ===========================
+Stage       Mean (ps)  Latest (ps)  Note
+==========  =========  ===========  ===========================
+pad         433        433          board buf_4 and CLK pad
 trunk       384        383
 tree        1306       1602
 repeater    48         125
-balance     458        605         ahead of the gates
-leaf        566        489         at the early flops
+balance     458        605          ahead of the gates
+leaf        566        489          at the early flops
 gate        168        130
-sum         3363       3767        insertion 3.891, skew 0.800
-==========  =========  ==========  ===========================
+sum         3363       3767         insertion 3.891, skew 0.800
+==========  =========  ===========  ===========================
 
 Without the balance and leaf buffers the flops would have arrived at
 2.19 ns on average (2.98 ns at the 99th percentile, with the drive-8 board
