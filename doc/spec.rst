@@ -550,7 +550,17 @@ still finds its free slot with one cycle to spare.
 
 Wire capacitance is taken 12% above nominal at the slow corner and 12% below
 at the fast corner, in the flow's estimates and in every extracted timing
-run, so that repair works on the parasitics that sign-off times.
+run, so that repair works on the parasitics that sign-off times. The
+global-route estimate takes each signal layer's capacitance per micron from
+extraction (Metal2 0.158, Metal3 0.186, Metal4 0.144 and Metal5 0.182 fF/um,
+fitted on the routed nets of e08), because long nets run on Metal5, where
+the platform's value is half of the extracted one.
+
+The SRAMs block Metal1 to Metal4 apart from narrow gaps on Metal4, and
+Metal5 runs east to west, so a net between a lane channel and the logic
+south of its stack goes round the stack's 784 um width. Such detours are
+not seen before global routing, so the placement's repair keeps 0.1 ns of
+margin and the route stage repairs again on the global routes.
 
 9.2 Beam SRAM read
 ------------------
