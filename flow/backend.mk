@@ -23,7 +23,7 @@ DIE_SIZE         = $(shell awk '/^DIEAREA/ {printf "%.3f", $$7 / 1000}' $(FLOW_B
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds backend_checks backend_checks_fails
+.PHONY: cts route eco finish gds backend_checks backend_checks_fails sram_clock sram_clock_fails
 
 cts: stitch
 	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/hold_shift.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_RUN) flow/cts.tcl && $(BACKEND_RUN) flow/hold_shift.tcl,$(FLOW_BUILD)/cts.odb)
@@ -63,3 +63,33 @@ backend_checks: finish
 # Each back-end check must fail on a layout made to break it
 backend_checks_fails: cts
 	tests/backend/run_bad_inputs.sh $(FLOW_BUILD)/cts.odb
+
+# ----------------------------------------------------------------------------
+# SRAM clock table
+# ----------------------------------------------------------------------------
+
+SRAM_CLOCK_RUN     ?=
+SRAM_CLOCK_COMMIT  ?=
+SRAM_CLOCK_REPORTS ?= $(FLOW_BUILD)/reports
+SRAM_CLOCK_THREADS ?= 4
+
+# Reads the finished run as it stands and runs no stage, so that a finished
+# run's folder is only read. final_typ.spef is written by backend_checks, the
+# slow and fast copies by the finish stage.
+sram_clock:
+	@if [ -z "$(SRAM_CLOCK_RUN)" ]; then echo "sram_clock: give the run's name as SRAM_CLOCK_RUN"; exit 1; fi
+	@mkdir -p $(SRAM_CLOCK_REPORTS)
+	@for corner in slow typ fast; do \
+	  echo "sram_clock: $$corner corner, log in $(SRAM_CLOCK_REPORTS)/sram_clock_$$corner.log"; \
+	  SRAM_CORNER=$$corner SRAM_ODB=$(FLOW_BUILD)/final.odb SRAM_SPEF=$(FLOW_BUILD)/final_$$corner.spef \
+	  SRAM_REPORT=$(SRAM_CLOCK_REPORTS)/sram_clock_$$corner.txt \
+	  $(OPENROAD) -threads $(SRAM_CLOCK_THREADS) scripts/sram_clock.tcl > $(SRAM_CLOCK_REPORTS)/sram_clock_$$corner.log 2>&1 \
+	    || { tail -5 $(SRAM_CLOCK_REPORTS)/sram_clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/sram_clock.py --reports $(SRAM_CLOCK_REPORTS) --run $(SRAM_CLOCK_RUN) \
+	  $(if $(SRAM_CLOCK_COMMIT),--commit $(SRAM_CLOCK_COMMIT)) --out doc/sram_clock.rst
+
+# The table must refuse a report without one of the SRAMs, one with a
+# garbled line and a missing corner; it reads the reports of sram_clock
+sram_clock_fails:
+	tests/backend/sram_clock_fails.sh $(SRAM_CLOCK_REPORTS) $(SRAM_CLOCK_REPORTS)/sram_clock_fails

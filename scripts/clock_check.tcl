@@ -7,7 +7,8 @@
 #   CLOCK_CORNER  slow, typ or fast
 #   CLOCK_MODE    func (core_clk, the default) or shift (scan_clk); in the
 #                 shift mode the flops that a clock multiplexer moves onto
-#                 CLK are listed apart and left out of the skew
+#                 CLK are listed apart, left out of the skew and held
+#                 to the insertion limit alone
 #   CLOCK_ODB     routed database, build/flow/final.odb by default
 #   CLOCK_SPEF    nominal parasitics of the database; without it the
 #                 database is extracted here with the kit's OpenRCX rules.
@@ -40,32 +41,10 @@ file mkdir [file dirname $report_file]
 # Views of the one corner
 # ----------------------------------------------------------------------------
 
-switch $corner {
-  slow {
-    set cells $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    set pads  $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-    set macro_corner slow_1p08V_125C
-  }
-  typ {
-    set cells $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-    set pads  $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-    set macro_corner typ_1p20V_25C
-  }
-  fast {
-    set cells $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    set pads  $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-    set macro_corner fast_1p32V_m55C
-  }
-  default { fail "unknown corner $corner" }
-}
-
 if {[catch {
+  source scripts/corner_views.tcl
   read_db $database
-  read_liberty $cells
-  read_liberty $pads
-  foreach macro {512x64 64x64 256x64} {
-    read_liberty $platform/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_corner.lib
-  }
+  read_corner_views $platform $corner
   set ::clock_tree_built 1
   switch $mode {
     func    { set clock core_clk }
@@ -317,6 +296,22 @@ puts [join $lines \n]
 
 set misses {}
 if {$insertion > $insertion_limit} { lappend misses [format "insertion %.3f ns over %.1f" $insertion $insertion_limit] }
+
+# The flops behind a clock multiplexer stay out of the skew, but CLK must
+# still reach them within the insertion limit
+set muxed_times {}
+foreach pin $muxed {
+  set time [arrival $pin]
+  if {$time eq ""} {
+    lappend misses "[get_full_name $pin] behind a clock multiplexer sees no $clock arrival"
+    continue
+  }
+  lappend muxed_times $time
+}
+if {[llength $muxed_times] && [tcl::mathfunc::max {*}$muxed_times] > $insertion_limit} {
+  lappend misses [format "flops behind a clock multiplexer reach %.3f ns, over the insertion limit %.1f" \
+    [tcl::mathfunc::max {*}$muxed_times] $insertion_limit]
+}
 if {$skew > $skew_limit} { lappend misses [format "skew %.3f ns over %.1f" $skew $skew_limit] }
 foreach row $table {
   lassign $row name time lead setup hold
@@ -331,12 +326,7 @@ foreach row $table {
 set lines {}
 lappend lines "$mode mode ($clock), corner $corner, $database, parasitics from $source"
 lappend lines ""
-if {[llength $muxed]} {
-  set muxed_times {}
-  foreach pin $muxed {
-    set time [arrival $pin]
-    if {$time ne ""} { lappend muxed_times $time }
-  }
+if {[llength $muxed_times]} {
   lappend lines [format "%-22s %10d" muxed_flops [llength $muxed]]
   lappend lines [format "%-22s %10.3f" muxed_min_ns [tcl::mathfunc::min {*}$muxed_times]]
   lappend lines [format "%-22s %10.3f" muxed_mean_ns [expr {[tcl::mathop::+ {*}$muxed_times] / [llength $muxed_times]}]]

@@ -19,12 +19,9 @@ set count    [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 20}
 if {[catch {
   set report_file $::env(PATHS_REPORT)
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  source scripts/corner_views.tcl
   read_db $database
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  foreach macro {512x64 64x64 256x64} {
-    read_liberty $platform/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
-  }
+  read_corner_views $platform slow
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   source flow/parasitics.tcl

@@ -5,7 +5,8 @@
 
 # Usage: tests/backend/run_bad_inputs.sh [CTS_DATABASE]
 # Each check runs on a layout made to break it, and passes here only by
-# exiting non-zero. The clock case needs a database after the tree.
+# exiting non-zero with the failure that the case was made for. The clock
+# cases need a database after the tree.
 
 set -u
 out=${TMPDIR:-/tmp}/loksa_bad_inputs
@@ -13,32 +14,58 @@ mkdir -p "$out"
 passed=0
 failed=0
 
+# $1 label, $2 pattern the log must show, rest the check
 expect_failure() {
   local label=$1
-  shift
+  local pattern=$2
+  shift 2
   if "$@" > "$out/$label.log" 2>&1; then
     echo "WRONG $label: the check passed a bad input"
     failed=$((failed + 1))
-  else
-    echo "OK    $label: $(grep -m1 '^FAIL' "$out/$label.log")"
+  elif grep -q -E "$pattern" "$out/$label.log"; then
+    echo "OK    $label: $(grep -m1 -E "$pattern" "$out/$label.log")"
     passed=$((passed + 1))
+  else
+    echo "WRONG $label: the check failed for another reason, log in $out/$label.log"
+    failed=$((failed + 1))
   fi
 }
 
 python3 tests/backend/make_bad_def.py "$out"
-expect_failure hold_area python3 scripts/hold_area.py "$out/hold_heavy.def" --lef "$out/bad.lef"
-expect_failure l_util_notch python3 scripts/l_util.py "$out/notch_used.def" --lef "$out/bad.lef"
-expect_failure l_util_crowded python3 scripts/l_util.py "$out/crowded.def" --lef "$out/bad.lef"
+expect_failure hold_area '^FAIL' python3 scripts/hold_area.py "$out/hold_heavy.def" --lef "$out/bad.lef"
+expect_failure l_util_notch '^FAIL' python3 scripts/l_util.py "$out/notch_used.def" --lef "$out/bad.lef"
+expect_failure l_util_crowded '^FAIL' python3 scripts/l_util.py "$out/crowded.def" --lef "$out/bad.lef"
 
 cts=${1:-build/flow/cts.odb}
-if FLOW_BUILD=$out BAD_CLOCK_IN=$cts BAD_CLOCK_OUT=$out/late_clock.odb NUM_THREADS=8 \
+if FLOW_BUILD=$out BAD_CLOCK_IN=$cts BAD_CLOCK_OUT=$out/late_clock.odb NUM_THREADS=${NUM_THREADS:-8} \
     openroad -no_splash -exit tests/backend/bad_clock.tcl > "$out/bad_clock.log" 2>&1; then
-  expect_failure clock_check env CLOCK_CORNER=slow CLOCK_ODB="$out/late_clock.odb" CLOCK_PLACED=1 \
+  expect_failure clock_check '^FAIL clock_check' env CLOCK_CORNER=slow CLOCK_ODB="$out/late_clock.odb" CLOCK_PLACED=1 \
     CLOCK_REPORT="$out/clock_slow.txt" openroad -no_splash -exit scripts/clock_check.tcl
+  # The late flop is a core flop, so the shift mode must count it in the
+  # skew and not list it with the flops behind a clock multiplexer
+  expect_failure clock_check_shift '^MISS skew' env CLOCK_MODE=shift CLOCK_CORNER=slow CLOCK_ODB="$out/late_clock.odb" \
+    CLOCK_PLACED=1 CLOCK_REPORT="$out/clock_shift_slow.txt" openroad -no_splash -exit scripts/clock_check.tcl
 else
   echo "WRONG clock_check: no bad database could be made from $cts"
   failed=$((failed + 1))
 fi
+
+if FLOW_BUILD=$out BAD_CLOCK_IN=$cts BAD_CLOCK_OUT=$out/late_scan_mux.odb BAD_CLOCK_CASE=scan_mux \
+    NUM_THREADS=${NUM_THREADS:-8} openroad -no_splash -exit tests/backend/bad_clock.tcl > "$out/bad_scan_mux.log" 2>&1; then
+  expect_failure clock_check_scan_mux '^MISS flops behind a clock multiplexer' env CLOCK_MODE=shift CLOCK_CORNER=slow \
+    CLOCK_ODB="$out/late_scan_mux.odb" CLOCK_PLACED=1 CLOCK_REPORT="$out/clock_scan_mux_slow.txt" \
+    openroad -no_splash -exit scripts/clock_check.tcl
+else
+  echo "WRONG clock_check_scan_mux: no bad database could be made from $cts"
+  failed=$((failed + 1))
+fi
+
+# worst_paths.tcl is a report, but a missing input must stop it rather than
+# leave an empty or estimated table
+expect_failure worst_paths_no_spef '^FAIL worst_paths' env PATHS_ODB="$cts" PATHS_SPEF="$out/missing.spef" \
+  PATHS_REPORT="$out/worst_paths_no_spef.txt" openroad -no_splash -exit scripts/worst_paths.tcl
+expect_failure worst_paths_no_odb '^FAIL worst_paths' env PATHS_ODB="$out/missing.odb" \
+  PATHS_REPORT="$out/worst_paths_no_odb.txt" openroad -no_splash -exit scripts/worst_paths.tcl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -132,8 +132,11 @@ for the stages (each reruns only when the content of its inputs changes),
 `make scan_shift check_chains` for the scan chains (`make scan_fails` for
 their bad-input tests), `make backend_checks` for the clock check in both modes at every corner,
 the hold-buffer and utilization checks and the floorplan check on the
-routed database (`make backend_checks_fails` for the clock and hold-buffer
-checks' bad-input tests), `make cases` to
+routed database (`make backend_checks_fails` for the bad-input tests of the
+clock check in both modes, the hold-buffer and utilization checks and the
+worst-path report), `make sram_clock SRAM_CLOCK_RUN=<run>` to write
+doc/sram_clock.rst, the SRAM clock table of a finished run (`make
+sram_clock_fails` for its bad-input test), `make cases` to
 regenerate the test cases from the model, and `make signoff`, which
 rebuilds everything to GDS and runs the sign-off command and the project's
 own checks. Build output goes to build/.
