@@ -47,7 +47,7 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
 # ----------------------------------------------------------------------------
 
 set corner $::env(HANDOFF_CORNER)
-corner_views $corner
+read_corner_views $::env(FLOW_HOME)/platforms/ihp-sg13g2 $corner
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 

@@ -2,7 +2,7 @@
 # worst_paths.tcl            worst setup paths split into logic, wire and clock
 # ============================================================================
 
-# One corner and mode per session, as corner_views.tcl loads them:
+# One corner and mode per session, as clock_check.tcl loads them:
 #   PATHS_ODB     database, build/flow/final.odb by default
 #   PATHS_SPEF    nominal SPEF of the database, scaled to the slow corner; without
 #                 it the placement or global-route estimate is used
@@ -21,7 +21,7 @@ if {[catch {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   source scripts/corner_views.tcl
   read_db $database
-  corner_views slow
+  read_corner_views $platform slow
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   source flow/parasitics.tcl
