@@ -66,10 +66,11 @@ reset-xsim-fails: synth
 ci: model bench reset-xsim reset-xsim-fails place early check_floorplan check_floorplan_fails
 
 # The whole chain from a clean checkout to GDS, then the sign-off command and
-# the project's own checks; every one runs, and any failure fails the target
+# the project's own checks; every one runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: gds
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/loksa_chip || status=1; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out build/signoff/loksa_chip || status=1; \
 	$(MAKE) --no-print-directory backend_checks || status=1; \
 	$(MAKE) --no-print-directory check_chains scan_shift || status=1; \
 	$(MAKE) --no-print-directory reset-xsim || status=1; \
