@@ -22,10 +22,10 @@ HEADER = "// written by model/make_cases.py from the reference model; do not edi
 # script operations, one 48-bit line each: op, address, mask or argument, data
 OP_WRITE, OP_EXPECT, OP_RANGE, OP_SETTINGS, OP_PING, OP_POLL, OP_RESULTS, OP_PIN = 1, 2, 3, 4, 5, 6, 7, 8
 OP_BTCHECK, OP_DELAY, OP_SYNC, OP_STREAM, OP_JOIN, OP_BUFENS, OP_HOOK, OP_MARK = 9, 10, 11, 12, 13, 14, 15, 16
-OP_CONSERVE, OP_PERIOD, OP_TXSHAPE, OP_RISES, OP_CHIP_RST, OP_END = 17, 18, 19, 20, 21, 255
+OP_CONSERVE, OP_PERIOD, OP_TXSHAPE, OP_RISES, OP_CHIP_RST, OP_MISSED, OP_END = 17, 18, 19, 20, 21, 22, 255
 
 # ping flags
-PING_SYNC, PING_LATENCY, PING_RATE, PING_BACKGROUND = 1, 2, 4, 8
+PING_SYNC, PING_LATENCY, PING_RATE, PING_BACKGROUND, PING_CHASE = 1, 2, 4, 8, 16
 
 # pins for OP_PIN
 PIN_ENS_READY, PIN_IRQ, PIN_TX_GATE, PIN_TX_BLANK, PIN_TX_IDLE = 0, 1, 2, 3, 4
@@ -99,6 +99,19 @@ def words_of(beams, rng, order="pairs", gaps=0.0, reserved=True):
             i, qv = beams[b][k]
             spare = rng.randint(0, 1) if reserved else 0
             words.append(VALID | sample_word(b, q, qv if q else i, spare))
+    return words
+
+
+def uneven_words(beams, rng, weights):
+    """Complete samples, each beam's in order, with the beam of every next sample drawn by weight."""
+    taken = [0] * NUM_BEAMS
+    words = []
+    while any(taken[b] < len(beams[b]) for b in range(NUM_BEAMS)):
+        left = [b for b in range(NUM_BEAMS) if taken[b] < len(beams[b])]
+        b = rng.choices(left, [weights[x] for x in left])[0]
+        i, q = beams[b][taken[b]]
+        words += [VALID | sample_word(b, 0, i), VALID | sample_word(b, 1, q)]
+        taken[b] += 1
     return words
 
 
@@ -410,6 +423,29 @@ def case_bottom():
     case.all_results()
     case.release()
     case.counters()
+
+    # A new set whose first ping starts while the last bottom-track result of the old set is
+    # still on its way. The gate ends each window, SYNC_IN is pulsed from the last word on,
+    # and the new ping's bottom velocities must use its own LAG_MULT and VEL_SCALE.
+    case.setup(cell_len=4, num_cells=2, short_lag=2, lag_mult=3, shift=0, ens_pings=2, vel_scale=0x4000,
+               bt_en=1, bt_start=4, bt_len=12, bt_thresh=0x0040, bt_lead=2, matrix=JANUS)
+    case.ctrl(CTRL_RUN | CTRL_COMMIT)
+    steps = [0.07, -0.05, 0.03, -0.09]
+    _, gate, _ = case.window()
+    case.ping(case.ping_words(bottom_beams(case, steps, [gate + 2, gate + 3, gate + 1, gate + 4])), flags=PING_SYNC)
+    case.wait_idle()
+    case.setup(lag_mult=5, vel_scale=0x2A00, bt_start=6, bt_len=10, bt_lead=3)
+    case.ctrl(CTRL_RUN | CTRL_COMMIT)
+    _, gate, _ = case.window()
+    case.ping(case.ping_words(bottom_beams(case, steps, [gate + 1, gate + 2, gate + 3, gate + 2])),
+              flags=PING_SYNC | PING_CHASE, bt_check=False)
+    cfg, gate, _ = case.window()
+    assert (cfg.lag_mult, cfg.vel_scale, gate) == (5, 0x2A00, 6)
+    case.ping(case.ping_words(bottom_beams(case, steps, [gate + 2, gate + 1, gate + 4, gate + 3])), flags=0)
+    case.wait_idle()
+    case.op(OP_MISSED, 0, 0, 0)
+    case.wait_estimate()
+    case.all_results()
     return case
 
 
@@ -511,10 +547,12 @@ def case_smp_reset():
     # since a word crosses within about two word periods).
     case.op(OP_CONSERVE, 0, 3, 2 * NUM_BEAMS * length)
     # The reset lasts 16 core cycles (136 ns), so at least four words at 32 MHz arrive while it
-    # is held. Its assertion and release each cross into the sample domain (three SMP_CLK
-    # periods at most) and the release back into the core (three core cycles), 350 ns in all,
-    # so no more than 12 words are lost.
-    case.expect_range(REG_LOST_COUNT, 4, 12)
+    # is held. The sample side leaves reset on the second SMP_CLK edge after it and takes words
+    # again only once its synchronizer shows the core side out of reset, two edges later, so
+    # at least eight words are lost. Its assertion and release each cross into the sample
+    # domain (three SMP_CLK periods at most) and the release back into the core (three core
+    # cycles), 350 ns in all, so no more than 12 words are lost.
+    case.expect_range(REG_LOST_COUNT, 8, 12)
     case.expect_range(REG_MALFORMED, 0, 2)
     case.chip.unknown_ping()
     case.expect(0x10, 8)
@@ -660,18 +698,23 @@ def case_est_overlap():
     words = case.ping_words(beams_for(case, steps, amplitude=700, noise=60))
     case.ping(words, flags=0)
     # Wait for the window's close only: the matrix is rewritten, committed and the next window
-    # opened while the 128 cells are still being estimated.
+    # opened while the 128 cells are still being estimated. Its beams come in random order,
+    # so the lanes hold the beam SRAMs in runs that delay the estimator's reads.
     case.op(OP_DELAY, 0, 0, 400)
     case.write(0x30, 0x3000)
     case.write(0x39, -0x2800)
     case.ctrl(CTRL_RUN | CTRL_COMMIT)
     first_results = list(case.chip.result)
-    case.op(OP_PING, PING_SYNC | PING_BACKGROUND, 0, case.segment(case.ping_words(beams_for(case, steps, amplitude=700, noise=60))))
+    case.op(OP_PING, PING_SYNC | PING_BACKGROUND, 0,
+            case.segment(case.ping_words(beams_for(case, steps, amplitude=700, noise=60), order="random")))
     case.op(OP_HOOK, 7)
     case.expect(REG_STATUS, STATUS_PING_ACTIVE, STATUS_CFG_PENDING | STATUS_PING_ACTIVE)
+    # Three groups of eight words are read, so that the release comes about 25 us before
+    # the second window closes. A longer read would let that ensemble end while the buffer
+    # is held.
     case.pin(PIN_ENS_READY, 1, 400)
     case.results(0, 8)
-    case.results(120, 16)
+    case.results(124, 8)
     case.results(248, 8)
     case.expect(REG_STATUS, 0, STATUS_CFG_PENDING)
     case.release()
@@ -832,6 +875,32 @@ def case_counters():
     case.wait_estimate()
     case.all_results()
     case.expect(REG_LOST_COUNT, 0)
+    case.release()
+
+    # Eight words fit the empty FIFO at any rate, so bursts of eight at 125 MHz lose none.
+    # A lone word before each burst moves the FIFO pointers on by one, so the bursts start
+    # at every pointer position modulo four.
+    for beam in range(NUM_BEAMS):
+        case.outside([VALID | sample_word(beam, 0, rng.randint(-900, 900))])
+        case.op(OP_DELAY, 0, 0, 200)
+        burst = words_of([[(rng.randint(-900, 900), rng.randint(-900, 900))] for _ in range(4)], rng)
+        case.outside(burst, overdrive=True)
+        case.chip.words_outside([w & 0xFFFF for w in burst])
+        case.op(OP_DELAY, 0, 0, 200)
+    case.expect(REG_LOST_COUNT, 0)
+    case.expect(REG_MALFORMED, case.chip.pairing.malformed)
+    case.expect(REG_OUTWIN_COUNT, case.chip.outwin)
+
+    # Beams interleaved unevenly, so that a beam's samples come as close as the FIFO allows
+    # and at every spacing against the sum updates of the cells before them
+    small_setup(case, cell_len=4, num_cells=24, short_lag=1, lag_mult=2, ens_pings=2)
+    case.ctrl(CTRL_RUN | CTRL_COMMIT)
+    for weights in ([4, 1, 1, 1], [3, 3, 1, 1]):
+        case.ping(uneven_words(beams_for(case, steps), rng, weights), flags=PING_SYNC)
+        case.wait_idle()
+    case.wait_estimate()
+    case.all_results()
+    case.expect(REG_LOST_COUNT, 0)
 
     # Bursts beyond the specification's word rate fill the FIFO. A complete sample of every
     # beam afterwards clears pending I words into MALFORMED, so every word is counted exactly.
@@ -966,17 +1035,21 @@ def case_timer():
     case.all_results()
     case.ctrl(CTRL_RELEASE)
 
-    # an ensemble that ends while the estimator is busy is dropped, and the estimate goes on
-    # with the settings of its own ensemble
+    # An ensemble that ends while the estimator is busy is dropped, and the estimate goes on
+    # with the settings of its own ensemble. The beam velocities lie between 14,000 and 27,000
+    # and the matrix elements below 0x0A80, so that a change in any bit of any element shows
+    # in the output without limiting. The dropped set differs from it in every matrix bit.
     case.tx_shape(None)
-    small_setup(case, num_cells=128, cell_len=4, ens_pings=1)
+    fine = [[0x0935, -0x07CB, 0x0A13, -0x0659], [-0x08E7, 0x0A29, 0x05B3, -0x09D5],
+            [0x06AD, 0x07F1, -0x0A17, 0x0993], [-0x0A4B, -0x05DF, 0x08C5, 0x0737]]
+    small_setup(case, num_cells=128, cell_len=4, ens_pings=1, vel_scale=0xFFFF, matrix=fine)
     case.ctrl(CTRL_COMMIT)
     case.ctrl(CTRL_RUN)
-    words = case.ping_words(beams_for(case, steps, amplitude=700, noise=60))
+    words = case.ping_words(beams_for(case, [0.11, -0.13, 0.17, -0.2], amplitude=700, noise=60))
     case.op(OP_PING, PING_BACKGROUND, 0, case.segment(words))
     case.chip.ping([w & 0xFFFF for w in words if w & VALID])
-    case.setup(num_cells=1, lag_mult=5, vel_scale=0x7000, corr_min=250, amp_min=250,
-               matrix=[[0, 0x4000, 0, 0], [0x4000, 0, 0, 0], [0, 0, 0, -0x4000], [0, 0, 0x4000, 0]])
+    case.setup(num_cells=1, lag_mult=29, vel_scale=0x0000, corr_min=250, amp_min=250,
+               matrix=[[~value for value in row] for row in fine])
     case.ctrl(CTRL_RUN | CTRL_COMMIT)
     case.op(OP_JOIN)
     case.wait_idle()

@@ -79,12 +79,14 @@ module loksa_tb;
   localparam int OP_TXSHAPE  = 19;
   localparam int OP_RISES    = 20;
   localparam int OP_CHIP_RST = 21;
+  localparam int OP_MISSED   = 22;
   localparam int OP_END      = 255;
 
   localparam int PING_SYNC       = 1;
   localparam int PING_LATENCY    = 2;
   localparam int PING_RATE       = 4;
   localparam int PING_BACKGROUND = 8;
+  localparam int PING_CHASE      = 16;
 
   localparam logic [7:0] REG_ID        = 8'h00;
   localparam logic [7:0] REG_CTRL      = 8'h01;
@@ -93,6 +95,7 @@ module loksa_tb;
   localparam logic [7:0] REG_LOST      = 8'h07;
   localparam logic [7:0] REG_MALFORMED = 8'h08;
   localparam logic [7:0] REG_OUTWIN    = 8'h09;
+  localparam logic [7:0] REG_MISSED    = 8'h0A;
   localparam logic [7:0] REG_TX_CODE   = 8'h18;
   localparam logic [7:0] REG_IRQ_EN    = 8'h04;
 
@@ -544,6 +547,28 @@ module loksa_tb;
     blank_mark = blank_falls;
   endtask
 
+  // SYNC_IN pulses from the ping's last word on, until the next ping starts. Every pulse
+  // but the one that starts it comes while a ping is active and is counted as missed.
+  int chase_missed = 0;
+
+  task automatic chase_sync();
+    int rises;
+    int pulses;
+    rises = blank_rises;
+    pulses = 0;
+    while (blank_rises == rises && pulses < 64) begin
+      SYNC_IN = 1'b1;
+      #(4.0 * period_ns);
+      SYNC_IN = 1'b0;
+      #(4.0 * period_ns);
+      pulses++;
+    end
+    if (blank_rises == rises)
+      fail("no ping started on SYNC_IN pulses after the previous ping's last word");
+    else
+      chase_missed += pulses - 1;
+  endtask
+
   task automatic do_ping(input int flags, input int segment);
     if ((flags & PING_SYNC) != 0) begin
       blank_mark = blank_falls;
@@ -558,6 +583,8 @@ module loksa_tb;
     end else begin
       send_segment(segment, flags);
     end
+    if ((flags & PING_CHASE) != 0)
+      chase_sync();
     if ((flags & PING_LATENCY) != 0) begin
       for (int n = 0; n < 2000 && lat_armed; n++)
         @(posedge CLK);
@@ -699,10 +726,13 @@ module loksa_tb;
       // A pending I word cleared by the pairing reset is not counted, nor are the words inside
       // the FIFO when it is reset. The filler completes a sample before the next one starts, and
       // a word crosses the FIFO within about two word periods, so three words at most go
-      // uncounted. The lost words span the 16-cycle reset and its crossings, 4 to 12 at 32 MHz.
+      // uncounted. At 32 MHz at least four words arrive within the 16-cycle reset. The sample
+      // side leaves reset on the second SMP_CLK edge after it and takes words again only once
+      // its synchronizer shows the core side out of reset, two edges later, so the words of
+      // those four edges are lost too. With the crossings of the assertion, 8 to 12 are lost.
       conserve(0, 3, 0, lost);
-      if (lost < 4 || lost > 12)
-        fail($sformatf("%0d words lost around a sample reset, 4 to 12 expected", lost));
+      if (lost < 8 || lost > 12)
+        fail($sformatf("%0d words lost around a sample reset, 8 to 12 expected", lost));
     end
   endtask
 
@@ -915,8 +945,10 @@ module loksa_tb;
         OP_WRITE: begin
           reg_write(addr, data);
           // the core refuses frames for about 20 cycles after its own reset
-          if (addr == REG_CTRL && data[2])
+          if (addr == REG_CTRL && data[2]) begin
+            chase_missed = 0;
             #1000.0;
+          end
         end
         OP_EXPECT:
           expect_reg(addr, arg, data);
@@ -1008,7 +1040,13 @@ module loksa_tb;
           RST_N = 1'b0;
           #(real'(data) * period_ns);
           RST_N = 1'b1;
+          chase_missed = 0;
           #(6.0 * period_ns);
+        end
+        OP_MISSED: begin
+          reg_read(REG_MISSED, value);
+          if (int'(value) != int'(data) + chase_missed)
+            fail($sformatf("MISSED_PINGS reads %0d, expected %0d with %0d chase pulses ignored", value, int'(data) + chase_missed, chase_missed));
         end
         OP_CONSERVE:
           conserve(int'(data), int'(arg), addr[0], lost);
