@@ -258,9 +258,9 @@ class Case:
             value = regs[addr]
             self.bt.append((0, 0) if value is None else (0xFFFF, value))
 
-    def outside(self, words, overdrive=False):
+    def outside(self, words, overdrive=False, fast=False):
         segment = self.segment(words)
-        self.op(OP_STREAM, int(overdrive), 0, segment)
+        self.op(OP_STREAM, int(overdrive) | 2 * int(fast), 0, segment)
         if not overdrive:
             self.chip.words_outside([w & 0xFFFF for w in words if w & VALID])
         return segment
@@ -877,14 +877,14 @@ def case_counters():
     case.expect(REG_LOST_COUNT, 0)
     case.release()
 
-    # Eight words fit the empty FIFO at any rate, so bursts of eight at 125 MHz lose none.
+    # Eight words fit the empty FIFO at any rate, so bursts of eight at 250 MHz lose none.
     # A lone word before each burst moves the FIFO pointers on by one, so the bursts start
     # at every pointer position modulo four.
     for beam in range(NUM_BEAMS):
         case.outside([VALID | sample_word(beam, 0, rng.randint(-900, 900))])
         case.op(OP_DELAY, 0, 0, 200)
         burst = words_of([[(rng.randint(-900, 900), rng.randint(-900, 900))] for _ in range(4)], rng)
-        case.outside(burst, overdrive=True)
+        case.outside(burst, overdrive=True, fast=True)
         case.chip.words_outside([w & 0xFFFF for w in burst])
         case.op(OP_DELAY, 0, 0, 200)
     case.expect(REG_LOST_COUNT, 0)

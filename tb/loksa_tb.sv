@@ -995,9 +995,10 @@ module loksa_tb;
         end
         OP_STREAM:
           if (addr[0]) begin
-            // a burst at 125 MHz, beyond the specification's word rate, to fill the FIFO
+            // a burst at 125 MHz, or 250 MHz with addr[1], beyond the specification's word
+            // rate, to fill the FIFO
             @(posedge SMP_CLK);
-            smp_half = 4.0;
+            smp_half = addr[1] ? 2.0 : 4.0;
             send_segment(int'(data), 0);
             smp_half = 15.625;
           end else begin
