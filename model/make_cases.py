@@ -433,6 +433,8 @@ def case_bottom():
     steps = [0.07, -0.05, 0.03, -0.09]
     _, gate, _ = case.window()
     case.ping(case.ping_words(bottom_beams(case, steps, [gate + 2, gate + 3, gate + 1, gate + 4])), flags=PING_SYNC)
+    case.write(REG_IRQ_STATUS, 0x0002)
+    case.chip.irq_status &= ~2
     case.wait_idle()
     case.setup(lag_mult=5, vel_scale=0x2A00, bt_start=6, bt_len=10, bt_lead=3)
     case.ctrl(CTRL_RUN | CTRL_COMMIT)

@@ -181,6 +181,7 @@ module loksa_tb;
   logic [4:0] tx_last;
   longint     blank_rise_at [0:63];
   int         blank_rises  = 0;
+  logic       irq_at_rise;
   int         rise_mark    = 0;
   bit         shape_on     = 0;
   longint     shape_start  = -1;
@@ -229,6 +230,7 @@ module loksa_tb;
         if (blank_rises < 64)
           blank_rise_at[blank_rises] = clk_count;
         blank_rises++;
+        irq_at_rise = SPI_IRQ;
         if (shape_on)
           shape_start = clk_count;
       end
@@ -549,6 +551,8 @@ module loksa_tb;
 
   // SYNC_IN pulses from the ping's last word on, until the next ping starts. Every pulse
   // but the one that starts it comes while a ping is active and is counted as missed.
+  // The case enables only BT_DONE and clears it first, so SPI_IRQ must still be low when
+  // the next ping starts, with the last ping's bottom-track result still on its way.
   int chase_missed = 0;
 
   task automatic chase_sync();
@@ -563,10 +567,13 @@ module loksa_tb;
       #(4.0 * period_ns);
       pulses++;
     end
-    if (blank_rises == rises)
+    if (blank_rises == rises) begin
       fail("no ping started on SYNC_IN pulses after the previous ping's last word");
-    else
+    end else begin
       chase_missed += pulses - 1;
+      if (irq_at_rise !== 1'b0)
+        fail("scenario not reached: the last bottom-track result was out before the next ping started");
+    end
   endtask
 
   task automatic do_ping(input int flags, input int segment);
