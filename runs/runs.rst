@@ -45,6 +45,7 @@ e07    f7f1d8f+  GDS          -2.184     -50.5       -0.294  0          0      1
 q07    f7f1d8f+  sign-off     -2.184     -44.8       -0.294  --         --     1,620,399       timing, clocks, electrical, antenna only
 e08    5548619   GDS          -3.170     -744.6      +0.025  0          0      1,650,574       insertion 2.925, skew 0.810; ECO lost 3.2 ns
 s04    5548619   sign-off     -3.170     -105.9      -0.015  --         0      1,650,574       full run on e08: FAIL, DRC clean, LVS pass
+r03    3ab54f2   bench        --         --          --      --         --     --              mutants 30 of 30, 16 of 20; 4 not visible
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -55,4 +56,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "b01 to c02: clock tree and routing", "e01, f01, t01 and x01: clock-gate enables and the trials",
 "e03 and e04: full runs to GDS and the sign-off",
 "e05 and s02: first complete layout, sign-off",
-"m01 to e08: clock distribution and closure".
+"m01 to e08: clock distribution and closure",
+"r03: tests for the mutant survivors of s04".

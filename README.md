@@ -26,7 +26,8 @@ empty HOME) passed at 5548619 in 12 min 4 s on this machine.
 
 The table gives each target of the specification with the measured figure,
 the run that made it (see runs/runs.rst) and its commit. Run e08 is the flow of commit 5548619 (RTL of 8a165df), and s04 is the full
-sign-off on its layout.
+sign-off on its layout. r03 reran the testbench, coverage and mutant checks
+on the same RTL with the tests that its record adds.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -44,8 +45,8 @@ sign-off on its layout.
 | Static IR drop per rail | at most 3% | passes | s04 | 5548619 |
 | Global-route overflow, detailed-route violations | 0, 0 | 0, 0 (router's own count after the ECO) | e08 | 5548619 |
 | DRC and LVS | clean | DRC: no marker the sign-off counts (823 Pad.fR markers inside pad cells are not counted); LVS passes | s04 | 5548619 |
-| Coverage (lines, branches) | 90% | 99.39%, 98.09% | s04 | 8a165df |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | s04 | 8a165df |
+| Coverage (lines, branches) | 90% | 99.61%, 98.41% | r03 | 3ab54f2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | r03 | 3ab54f2 |
 
 Die 2842.56 x 2842.56 um (8.080 mm2). The core's bounding box is
 2116.80 x 2116.80 um (4.481 mm2), and the L, with its 703.08 um notch, is
@@ -111,8 +112,9 @@ Open (figures from s04 and e08 unless named otherwise):
   capacitance at the slow corner (s03: 214 and 59).
 - Detailed routing started at -1.103 ns (e07) and -0.531 ns (e08) after
   global-route repair, not within the 0.1 ns that the flow aims for.
-- Mutants that survive (4 of 30 and 6 of 20) are listed in the sign-off's
-  report and have no further test yet; both bars are met with no spare.
+- Four mutants in control logic survive (r03). Each changes no output that
+  a pin can show, for the reasons given in the run record; both bars are
+  met, with 4 and 2 to spare.
 - The clock check's shift mode and the worst-path report have no bad-input
   test of their own; the clock check's func mode has one.
 
