@@ -13,7 +13,9 @@ bars with nothing to spare. Each of the ten survivors was traced to what it
 changes at the pins. Six change results, counters or bottom-track registers
 in cases that no run reached, and each now has a test written from the
 specifications. The other four change nothing that a pin can show. The RTL
-and the draw were left as they are.
+and the draw were left as they are. Record r02 found no pin difference for
+its six control survivors; 100 and 103 show only in the cases added here,
+which none of its runs reached.
 
 The run of record is ``signoff run --only lock,design,bench,coverage,mutants
 -j 4`` at commit 3ab54f2, folder mut3. Its draw is the same as in s04, and
