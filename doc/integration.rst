@@ -10,9 +10,9 @@ Loksa-ADCP integration notes
 Loksa-ADCP is delivered as one flat hard block, ``loksa_chip``, which holds
 the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 2842.56 um on a side. ``make handoff`` makes the views below from a finished
-layout run. The current set comes from layout e08 (flow of commit
-5548619 on the RTL of 8a165df) and its full sign-off s04. The design is not
-signed off. s04 ended SIGNOFF FAIL, and its misses are listed in section 7.
+layout run. The current set comes from layout e09 (flow of commit
+16a258b on the RTL of 8a165df) and its full sign-off s05. The design is not
+signed off. s05 ended SIGNOFF FAIL, and its misses are listed in section 7.
 
 1. Hand-off views
 =================
@@ -28,13 +28,13 @@ runs again in that folder. The target fails when any view is missing, empty
 or cut short, and ``make handoff_fails`` shows that its check rejects a
 folder with one view removed and one left empty.
 
-The views, their sources and their sizes for e08 are given below.
+The views, their sources and their sizes for e09 are given below.
 
 ==================  ===========================  ==============================================  ==========
-View                File                         Made from                                       Size (e08)
+View                File                         Made from                                       Size (e09)
 ==================  ===========================  ==============================================  ==========
 Layout              gds/loksa_chip.gds           The run's final.gds, copied                     234.6 MB
-Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.63 MB
+Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.64 MB
 Timing, slow        lib/loksa_chip_slow.lib      final.odb, slow views and SPEF, OpenSTA         24.5 kB
                                                  write_timing_model
 Timing, typical     lib/loksa_chip_typ.lib       As above, typical views and SPEF                24.5 kB
@@ -53,7 +53,7 @@ Constraints         sdc/func.sdc, sdc/shift.sdc  The mode constraints of the rep
 1.2 Notes on the views
 ----------------------
 
-The GDS is the stream that the DRC and LVS of s04 read. The abstract has a
+The GDS is the stream that the DRC and LVS of s05 read. The abstract has a
 pin for every signal and supply bond pad (70 x 70 um on TopMetal2). VDD and
 VSS also carry power grid shapes on TopMetal1 and TopMetal2. Obstructions
 cover Metal1 to TopMetal2.
@@ -66,9 +66,9 @@ The parasitics are the flow's own OpenRCX extraction with the kit's rules,
 written once at nominal. Each corner's file is a copy whose capacitance unit
 is scaled (``*C_UNIT 1.12 PF`` slow, ``1.0 PF`` typical, ``0.88 PF`` fast), as
 the flow times every extracted run (the specification, section 9.1). The
-three files are identical to those that e08 wrote. They hold no parasitics
+three files are identical to those that e09 wrote. They hold no parasitics
 for the nets between a bond pad and its pad cell, nor for the unconnected
-outputs of the clock tree's dummy loads (963 drivers in e08). s04 extracted
+outputs of the clock tree's dummy loads (963 drivers in e08). s05 extracted
 its own parasitics, which are not part of the hand-off.
 
 Each timing model is written in an OpenROAD session that loads only the
@@ -102,24 +102,10 @@ must set it first, or the clocks stay ideal.
 1.3 SRAM clock table
 --------------------
 
-Each SRAM clock pin's extracted arrival and its worst slack are written by
-the clock check (``make backend_checks``) for every corner. The slow corner
-of e08 is given below, with the hold slack of the fast corner. The lead is
-the mean core flop arrival (2.372 ns) less the pin's arrival.
-
-===============  ============  =========  ==========  =========  =========
-SRAM             Arrival (ns)  Lead (ns)  Setup (ns)  Hold (ns)  Hold fast
-===============  ============  =========  ==========  =========  =========
-hist_ram[0]      2.321         0.051      0.675       0.368      0.113
-power_ram[0]     2.331         0.041      0.666       0.885      0.245
-hist_ram[1]      2.172         0.200      0.650       0.622      0.220
-power_ram[1]     2.137         0.235      0.874       0.812      0.271
-hist_ram[2]      2.172         0.199      -0.622      0.520      0.202
-power_ram[2]     2.172         0.200      -0.463      0.635      0.198
-hist_ram[3]      2.115         0.257      -0.554      0.544      0.214
-power_ram[3]     2.162         0.209      -0.149      0.408      0.190
-result_ram       2.190         0.182      1.665       0.340      0.091
-===============  ============  =========  ==========  =========  =========
+The clock arrival of each SRAM pin at the slow, typical and fast corners,
+its lead over the mean core flop, and the worst setup and hold slack at its
+inputs and outputs are given in the SRAM clock table, which is generated
+from the same run (``make sram_clock``).
 
 2. Supplies
 ===========
@@ -167,8 +153,8 @@ The sample and SPI domains take their clock through a ``clock_mux``, which
 selects CLK while TEST_MODE is 1, so every flop runs from CLK in test. The
 core clock gates are opened by SCAN_EN. The distribution is described in
 the specification, section 7. The insertion delay from the CLK pin measured
-on e08 (clock check, extracted, board driver of drive 8) is 2.925 ns slow,
-1.997 ns typical and 1.435 ns fast.
+on e09 (clock check, extracted, board driver of drive 8) is 2.826 ns slow,
+1.920 ns typical and 1.375 ns fast.
 
 4. Resets
 =========
@@ -181,8 +167,9 @@ in reset. The soft resets are those of the interface specification, section
 4.3.
 
 While TEST_MODE is 1 the synchronizers are bypassed and RST_N reaches every
-flop directly (the specification, section 4.3). The reset tree of e08
-misses recovery (section 7).
+flop directly (the specification, section 4.3). Recovery of the reset
+trees is met in both modes in s05. Removal from RST_N misses by 0.014 ns at
+one endpoint in the shift mode (section 7).
 
 5. Board timing
 ===============
@@ -239,7 +226,7 @@ tied off in their wrappers, so the SRAMs have no test access of their own.
 
 The four chains are stitched by placement, grouped by clock domain, with a
 lockup latch (sg13g2_dllrq_1) where a chain changes domain or clock edge.
-The chains of e08 are listed below, from the chain report of its stitch
+The chains of e09 are listed below, from the chain report of its stitch
 stage. Chain 0 starts with falling-edge flops, and the first of them adds
 no shift cycle.
 
@@ -253,7 +240,7 @@ Chain  Flops  Shift cycles  Latches  Domains in chain order
 =====  =====  ============  =======  ======================================
 
 One load of the longest chain takes 2925 cycles, 117.0 us at 25 MHz. The
-shift simulation passes through all four chains of e08, on the stitched and
+shift simulation passes through all four chains of e09, on the stitched and
 on the final database.
 
 6.3 Tester timing
@@ -278,17 +265,16 @@ The figures below rest on estimates.
   9.2).
 * The fast SRAM view is at -55 C against -40 C for the cells (section 1.2).
 
-The layout misses the targets below in s04 (the runs table).
+The layout misses the targets below in s05 (the runs table).
 
 ===============================  ==============================================
-Item                             Figure (s04)
+Item                             Figure (s05)
 ===============================  ==============================================
-Setup, func, slow                -3.170 ns, 164 endpoints, TNS -105.9 ns
-Recovery, func, slow             -1.907 ns at 1,524 reset pins
-Recovery, shift, slow            -0.386 ns, RST_N to the MISO flop
-Hold, shift, fast                -0.015 ns, one synchronizer input
-Skew, slow and typical (e08)     0.810 ns and 0.609 ns against 0.6 ns
-Slew and capacitance, slow       53 and 30 pins over
+Setup, func, slow                -1.504 ns, 47 endpoints, TNS -26.31 ns
+Hold, shift, fast                -0.027 ns, one synchronizer input
+Removal, shift, fast             -0.014 ns, RST_N to one synchronizer
+Skew, slow (e09)                 0.690 ns against 0.6 ns
+Slew and capacitance, slow       7 and 11 pins over
 ===============================  ==============================================
 
 The following was not run. No test patterns were generated and no fault

@@ -218,9 +218,12 @@ puts "ECO: [llength $done_nets] nets over their slew or capacitance limit, $stro
 # wire. In e08 this stage split nets that antenna diodes had taken past the
 # fanout limit with buf_1 cells, timed them at 0.000 ns, and the routed
 # result read -3.170 ns with 163 and 285 fF on two of those buf_1 cells.
-# The repair buffers here are buf_4 and larger.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# The repair buffers here are buf_4 and larger. The delay cells are barred
+# too: with only buf_1 and buf_2 barred, e09's ECO split 29 nets with a
+# dlygate4sd3_1, one of which took 2.62 ns on the worst path of s05.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design
+unset_dont_use {sg13g2_dlygate*}
 strengthen_reset_trees
 report_slack "after electrical repair"
 # Setup by resizing and pin swaps alone: buffering, cloning and buffer

@@ -130,3 +130,52 @@ follow from these figures are tree changes: a clock gate copy for each
 region of a unit as wide as u_est, and channel subtrees rooted at the
 channel mouths, so that the tree's estimate does not cross a macro. Neither
 is made yet.
+
+5. e09 and s05: the layout with the fitted estimate
+===================================================
+
+e09 is the flow of commit 16a258b on the RTL of 8a165df, eight threads, in a
+new worktree with an empty build folder; only the synthesis stage was taken
+from e08, whose inputs hash the same. s05 is its full sign-off, run by
+``make signoff SIGNOFF_ARGS=--record`` at commit eee54ef, which changes no
+stage's input.
+
+=============================  ==================  ==================
+Figure (slow, func)            e08 / s04           e09 / s05
+=============================  ==================  ==================
+Global route, before repair    -1.908              -2.978 (fitted)
+Global route, after repair     -0.531              -0.462 (fitted)
+Extracted before the ECO       -1.785, TNS -368    -1.819, TNS -10.9
+ECO's own estimate             0.000               -0.007
+Sign-off setup                 -3.170              -1.504
+Endpoints, TNS                 164, -105.9         47, -26.31
+Recovery, func                 -1.907              met
+Recovery, shift                -0.386              met
+Hold, shift, fast              -0.015              -0.027
+Removal, shift, fast           met                 -0.014
+Slew, capacitance pins (slow)  53, 30              7, 11
+Insertion (extracted)          2.925               2.826
+Skew slow, typical, fast       0.810, 0.609,       0.690, 0.525,
+                               0.458               0.405
+=============================  ==================  ==================
+
+With the fitted layer capacitance the global-route estimate read -2.978 ns
+before repair, and the repair went on from there; extraction before the ECO
+then read -1.819 ns against -0.462 ns, but with TNS -10.9 ns against -368 in
+e08. The reset trees of buf_8 and buf_4 cells met recovery in both modes.
+
+The ECO still lost 1.5 ns. Its worst path in s05 runs from lane 1's
+read_long[3] through fanout19079, a dlygate4sd3_1 of 2.62 ns. That cell is
+absent from route.odb: with buf_1 and buf_2 barred, repair_design took the
+delay cell as its weakest buffer and split 29 nets with it. The fix, delay
+cells barred during that repair as well, is in flow/eco.tcl from commit
+after eee54ef and has not been run.
+
+s05 ended ``SIGNOFF FAIL``, 27 checks passed. Slack failed on two pending
+rows that had nothing left under them (recovery in both modes) and on the
+new shift removal miss (-0.014 ns, RST_N to the SPI status synchronizer);
+setup, shift hold and the electrical misses are pending. DRC counts no
+marker and LVS passes. The project's checks: clock check fails the skew at
+the slow corner in both modes and the leads of beam 0's two SRAMs (0.020 and
+0.018 ns), and four SRAM input setup misses (-0.008 to -0.163 ns) at the
+slow corner in the func mode.

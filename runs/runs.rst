@@ -46,6 +46,11 @@ q07    f7f1d8f+  sign-off     -2.184     -44.8       -0.294  --         --     1
 e08    5548619   GDS          -3.170     -744.6      +0.025  0          0      1,650,574       insertion 2.925, skew 0.810; ECO lost 3.2 ns
 s04    5548619   sign-off     -3.170     -105.9      -0.015  --         0      1,650,574       full run on e08: FAIL, DRC clean, LVS pass
 r03    3ab54f2   bench        --         --          --      --         --     --              mutants 30 of 30, 16 of 20; 4 not visible
+x02    5ea3ae1   ECO          --         --          --      --         --     --              e08's ECO loss: buf_1 fanout splits untimed
+g02    16a258b-  routing      -1.48      -320.6      --      0          --     --              e08 global routes, fitted layer C
+x03    5ea3ae1   clock check  --         --          --      --         --     --              e08's skew tail: u_est and lane channels
+e09    16a258b   GDS          -1.504     -26.31      +0.042  0          0      1,673,400       fitted C, reset trees; skew 0.690 slow
+s05    eee54ef   sign-off     -1.504     -26.31      -0.027  --         0      1,673,400       full run on e09: FAIL, recovery met
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -57,4 +62,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e03 and e04: full runs to GDS and the sign-off",
 "e05 and s02: first complete layout, sign-off",
 "m01 to e08: clock distribution and closure",
-"r03: tests for the mutant survivors of s04".
+"r03: tests for the mutant survivors of s04",
+"x02 to e09: estimate correlation, ECO and reset trees".
