@@ -179,3 +179,9 @@ marker and LVS passes. The project's checks: clock check fails the skew at
 the slow corner in both modes and the leads of beam 0's two SRAMs (0.020 and
 0.018 ns), and four SRAM input setup misses (-0.008 to -0.163 ns) at the
 slow corner in the func mode.
+
+The release run r1, ``signoff run signoff/loksa_chip.toml --release`` at
+eee54ef on the same layout (four jobs, about 42 minutes), ended
+``SIGNOFF FAIL`` with 28 checks passed: slack and electrical failed, because
+the release bars leave no pending item open. The record check passed against
+the figures that s05 had recorded.

@@ -51,6 +51,7 @@ g02    16a258b-  routing      -1.48      -320.6      --      0          --     -
 x03    5ea3ae1   clock check  --         --          --      --         --     --              e08's skew tail: u_est and lane channels
 e09    16a258b   GDS          -1.504     -26.31      +0.042  0          0      1,673,400       fitted C, reset trees; skew 0.690 slow
 s05    eee54ef   sign-off     -1.504     -26.31      -0.027  --         0      1,673,400       full run on e09: FAIL, recovery met
+r1     eee54ef   release      -1.504     -26.31      -0.027  --         0      1,673,400       --release on e09: FAIL, slack and electrical
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

@@ -58,7 +58,9 @@ typical corner (s05).
 
 Release: none. The design is not signed off. s05 ended `SIGNOFF FAIL` with
 27 checks passed, slack failed and electrical open. The release run
-(`signoff run --release`) at eee54ef had not ended when this README was written.
+(`signoff run --release`) at eee54ef, run r1, ended `SIGNOFF FAIL` with 28
+checks passed and slack and electrical failed, since the release bars leave
+no item open. No release 1.0 is named.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
