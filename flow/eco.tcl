@@ -12,19 +12,33 @@
 #
 # Extraction drops the router's patches from the wires in memory, so it runs
 # in a session of its own (ECO_STEP=extract) ahead of the repair
-# (ECO_STEP=repair), which reads the database afresh and the SPEF.
+# (ECO_STEP=repair), which reads the database afresh and the SPEF. A third
+# session (ECO_STEP=shift) times the shift mode on the same SPEF and lists
+# the hold and removal endpoints that the repair then delays.
+#
+# The stage runs two rounds (ECO_ROUND 1 and 2), each on its own input and
+# output (ECO_INPUT, ECO_OUTPUT). The nets that a round changes have no
+# extracted wire in that round, so its estimate is optimistic: e09's single
+# round read -0.007 ns after its repair and -1.504 ns extracted afterwards.
+# The second round extracts the first round's result and repairs what the
+# new wires show.
 
 source flow/kit.tcl
 
 set build   $::env(FLOW_BUILD)
 set reports $build/reports
+set round   $::env(ECO_ROUND)
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $::env(ECO_INPUT)
 kit_dont_use
 corner_rc $platform
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {$::env(ECO_STEP) eq "shift"} {
+  read_sdc constraints/shift.sdc
+} else {
+  read_sdc constraints/func.sdc
+}
 
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -62,20 +76,58 @@ proc net_signatures {} {
 # ----------------------------------------------------------------------------
 
 file mkdir $build/eco
+set spef $build/eco/routed_$round.spef
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco/routed.spef
+  write_spef $spef
   exit
 }
 
 # As in the finishing stage, the timer reads the SPEF back from its file.
-read_corner_spefs $build/eco/routed.spef
-report_slack "routed"
+read_corner_spefs $spef
+report_slack "round $round, routed"
 
-set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
-report_checks -path_delay min -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_hold_before.txt
-report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_setup_before.txt
+# ----------------------------------------------------------------------------
+# Shift-mode hold and removal
+# ----------------------------------------------------------------------------
+
+# The shift mode's hold repair runs after the tree on placement estimates
+# with 0.10 ns of margin; routed, e09 missed hold by 0.027 ns at the SPI
+# request synchronizer and removal by 0.014 ns at an SPI status flop (s05,
+# fast). Every shift-mode hold or removal endpoint under the margin is
+# listed with the delay cells it needs: a dlygate4sd3_1 adds about 0.3 ns at
+# the fast corner and 0.7 ns at the slow one. A port cannot be delayed here
+# and stops the stage.
+set shift_margin 0.08
+set shift_list $build/eco/shift_hold_$round.txt
+if {$::env(ECO_STEP) eq "shift"} {
+  set ::sta_recovery_removal_checks_enabled 1
+  set needs [dict create]
+  foreach {corner step} {slow 0.7 fast 0.3} {
+    set report $build/eco/shift_hold_${corner}_$round.rpt
+    report_checks -scenes $corner -path_delay min -format end -group_path_count 200 \
+      -slack_max $shift_margin -digits 4 > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> pin cell - - slack]} continue
+      if {$cell in {input output inout}} { error "shift hold: port $pin misses hold by $slack ns" }
+      set count [expr {int(ceil(($shift_margin - $slack) / $step))}]
+      if {![dict exists $needs $pin] || [dict get $needs $pin] < $count} { dict set needs $pin $count }
+      puts [format "shift %s: %s slack %.4f ns, %d delay cells" $corner $pin $slack $count]
+    }
+  }
+  set channel [open $shift_list w]
+  dict for {pin count} $needs { puts $channel "$pin $count" }
+  close $channel
+  puts "shift hold: [dict size $needs] endpoints under $shift_margin ns"
+  exit
+}
+
+report_checks -path_delay min -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_hold_before_$round.txt
+report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_setup_before_$round.txt
 
 # ----------------------------------------------------------------------------
 # Repair and incremental routing
@@ -84,7 +136,7 @@ report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > 
 # Slew, capacitance and fanout are repaired too: extracted wires load the
 # SRAM outputs (64 fF in their views) and long nets beyond the estimates
 # (a trial sign-off of the b01 layout found 157 pins over their limit).
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before_$round.txt
 set before [net_signatures]
 remove_fillers
 set masters [dict create]
@@ -114,7 +166,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 set flop_sum 0.0
 foreach pin $flop_pins { set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}] }
 set flop_mean [expr {$flop_sum / [llength $flop_pins]}]
-set tap_report [open $reports/eco_sram_taps.txt w]
+set tap_report [open $reports/eco_sram_taps_$round.txt w]
 puts $tap_report [format "%-32s %-14s %-14s %8s %8s" tap before after lead_before lead_after]
 foreach tap [get_cells -quiet sram_clk_tap_*] {
   set output [get_pins -of_objects $tap -filter "direction == output"]
@@ -162,7 +214,7 @@ foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
   lassign [$driver getAvgXY] -> x y
   insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
     -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
-    -buffer_name eco_gate_buffer_$gate_buffers -net_name eco_gate_net_$gate_buffers
+    -buffer_name eco_gate_buffer_${round}_$gate_buffers -net_name eco_gate_net_${round}_$gate_buffers
   puts [format "clock gate %s: enable slack %.3f ns, buffer beside %s" [get_full_name $gate] $slack [[$driver getInst] getName]]
   incr gate_buffers
 }
@@ -174,8 +226,8 @@ foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
 # capacitance limit in the extracted figures is replaced by a buf_8 where it
 # is a weaker buffer, and otherwise gets a buf_8 beside it that drives the
 # long wire.
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_pins.txt
-set channel [open $reports/eco_electrical_pins.txt]
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_pins_$round.txt
+set channel [open $reports/eco_electrical_pins_$round.txt]
 set violating_pins {}
 foreach line [split [read $channel] \n] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} { lappend violating_pins $pin_name }
@@ -209,10 +261,39 @@ foreach pin_name [lsort -unique $violating_pins] {
   lassign [$driver getAvgXY] -> x y
   insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
     -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
-    -buffer_name eco_drive_$driver_buffers -net_name eco_drive_net_$driver_buffers
+    -buffer_name eco_drive_${round}_$driver_buffers -net_name eco_drive_net_${round}_$driver_buffers
   incr driver_buffers
 }
 puts "ECO: [llength $done_nets] nets over their slew or capacitance limit, $strong_drivers buffers made buf_8, $driver_buffers buf_8 placed beside their drivers"
+
+# Delay cells ahead of the shift-mode endpoints that the shift session
+# listed, where the function mode leaves room: a cell adds about 0.7 ns at
+# the slow corner, and the endpoint's function-mode setup or recovery slack
+# must keep 0.3 ns beyond that. An endpoint without that room is reported
+# and left, and sign-off shows its miss.
+set channel [open $shift_list]
+set shift_cells 0
+foreach line [split [read $channel] \n] {
+  if {[llength $line] != 2} continue
+  lassign $line pin_name count
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} { error "shift hold: pin $pin_name not found" }
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack ne "" && $slack < 0.7 * $count + 0.3} {
+    puts [format "shift hold: %s left, function-mode slack %.3f ns is short of %d delay cells" $pin_name $slack $count]
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_shift_delay_${round}_$shift_cells -net_name eco_shift_net_${round}_$shift_cells
+    incr shift_cells
+  }
+  puts "shift hold: $count delay cells ahead of $pin_name"
+}
+close $channel
+puts "ECO: $shift_cells delay cells for shift-mode hold and removal"
 
 # New nets have no extracted parasitics, so the timer sees them without
 # wire. In e08 this stage split nets that antenna diodes had taken past the
@@ -261,7 +342,7 @@ foreach name [dict keys $after] {
   incr changed
 }
 puts "ECO: $changed nets changed and lose their wires"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -269,24 +350,24 @@ global_connect
 if {$changed > 0} {
   # Bounded, so that a route that stalls ends with a count (t05 sat at 98
   # markers at the notch's inner corner)
-  set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  set route_args [list -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args -droute_end_iter 40
   # The antenna rounds' routes are bounded to 30 iterations: in e04 the
   # route after the first round sat at 2 violations for over 20 minutes.
   # What such a route leaves stands in the sign-off's DRC count.
-  antenna_rounds $reports/eco_antennas.txt $fill_cells [concat $route_args -droute_end_iter 30]
+  antenna_rounds $reports/eco_antennas_$round.txt $fill_cells [concat $route_args -droute_end_iter 30]
 }
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 set markers 0
 if {$changed > 0} {
-  set channel [open $reports/eco_drc.rpt]
+  set channel [open $reports/eco_drc_$round.rpt]
   set markers [regexp -all -line {^violation type:} [read $channel]]
   close $channel
 }
 if {$markers > 0} {
-  write_db $build/eco_unfinished.odb
-  error "ECO: detailed routing ended with $markers violations, see $reports/eco_drc.rpt and eco_unfinished.odb"
+  write_db $build/eco_unfinished_$round.odb
+  error "ECO round $round: detailed routing ended with $markers violations, see $reports/eco_drc_$round.rpt and eco_unfinished_$round.odb"
 }
-puts "ECO nets changed: $changed"
+puts "ECO round $round nets changed: $changed"
 global_connect
-write_db $build/eco.odb
+write_db $::env(ECO_OUTPUT)

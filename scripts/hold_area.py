@@ -11,8 +11,11 @@ import sys
 
 LIMIT_PCT = 8.0
 
-# repair_timing -hold names every buffer it inserts holdNNN
-HOLD_NAME = re.compile(r"^hold\d+$")
+# repair_timing -hold names every buffer it inserts holdNNN; the delay
+# cells on the tester's inputs after the tree (input_delayNNN) and those of
+# the ECO's shift-mode hold step (eco_shift_delay_R_N, with any number the
+# tool appends) serve hold too and count with them.
+HOLD_NAME = re.compile(r"^(hold\d+|input_delay\d*|eco_shift_delay_\d+_\d+\d*)$")
 
 
 def read_macros(lef_files):
