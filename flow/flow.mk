@@ -30,11 +30,13 @@ CORE_SIZE = $(shell awk '$$1 == "cell_area_um2" {c = $$2} $$1 == "macro_area_um2
 # ----------------------------------------------------------------------------
 
 # A stage runs again only when the content of its inputs or its command
-# changes: the stamp holds a hash of both, and file dates are not used.
+# changes: the stamp holds a hash of both, and file dates are not used. The
+# run folder's name is taken out of the command first, so that a copy of a
+# run folder keeps its stamps.
 # $(1) stage, $(2) input files, $(3) command, $(4) output file
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/$(1)
-	@hash=$$( { cat $(2); echo '$(3)'; } | sha256sum | cut -d ' ' -f 1 ); \
+	@hash=$$( { cat $(2); echo '$(subst $(FLOW_BUILD),FLOW_BUILD,$(3))'; } | sha256sum | cut -d ' ' -f 1 ); \
 	if [ -f $(4) ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
