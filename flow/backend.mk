@@ -38,7 +38,7 @@ eco_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=extract $(BAC
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=repair $(BACKEND_RUN) flow/eco.tcl
 
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
+	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
 
 finish: eco
 	$(call run_stage,finish,$(FLOW_BUILD)/eco.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)

@@ -24,6 +24,7 @@
 # new wires show.
 
 source flow/kit.tcl
+source flow/clock_tail.tcl
 
 set build   $::env(FLOW_BUILD)
 set reports $build/reports
@@ -193,6 +194,10 @@ foreach tap [get_cells -quiet sram_clk_tap_*] {
 }
 close $tap_report
 
+# Late leaves of the core clock, in the first round only, so that the
+# second round extracts the moved leaves and repairs hold and setup on them
+if {$round == 1} { clock_tail $flop_pins 0.53 $reports/eco_clock_tail.txt }
+
 
 # A clock gate roots its unit's subtree and sits where that subtree starts,
 # away from the logic of its enable; the gating check sees the clock about
@@ -270,7 +275,10 @@ puts "ECO: [llength $done_nets] nets over their slew or capacitance limit, $stro
 # listed, where the function mode leaves room: a cell adds about 0.7 ns at
 # the slow corner, and the endpoint's function-mode setup or recovery slack
 # must keep 0.3 ns beyond that. An endpoint without that room is reported
-# and left, and sign-off shows its miss.
+# and left, and sign-off shows its miss. An endpoint that also misses the
+# margin in the function mode is left to that mode's hold repair below,
+# which buffers by the need: the core flops share one tree in both modes.
+# (e10's ECO put a delay cell on each of about 40 such endpoints.)
 set channel [open $shift_list]
 set shift_cells 0
 foreach line [split [read $channel] \n] {
@@ -278,6 +286,11 @@ foreach line [split [read $channel] \n] {
   lassign $line pin_name count
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
   if {[llength $pin] != 1} { error "shift hold: pin $pin_name not found" }
+  set hold [get_property $pin slack_min]
+  if {$hold ne "INF" && $hold ne "" && $hold < $shift_margin} {
+    puts [format "shift hold: %s left to the function-mode hold repair (%.3f ns)" $pin_name $hold]
+    continue
+  }
   set slack [get_property $pin slack_max]
   if {$slack ne "INF" && $slack ne "" && $slack < 0.7 * $count + 0.3} {
     puts [format "shift hold: %s left, function-mode slack %.3f ns is short of %d delay cells" $pin_name $slack $count]
