@@ -380,6 +380,16 @@ arrival. This lead takes part of the SRAM input hold and adds margin to the
 read path. On the routed and extracted layout each tap buffer is resized to
 the drive whose arrival comes closest to that lead.
 
+Routing moves some leaves late that the estimates had placed inside the
+window. In the first round of the ECO, on extracted arrivals, every leaf
+buffer with a flop more than 0.53 ns after the earliest flop takes its clock
+from the nearest ancestor net of its own tree that brings its flops inside
+that window, provided that the ancestor keeps the fanout limit, takes no
+other moved leaf, lies within 500 um and leaves the moved flops 0.1 ns of
+setup slack. Clock gates bound a tree, and trunk nets are not used. The
+second round of the ECO extracts the moved leaves and repairs hold and setup
+on them.
+
 In the shift mode the sample and SPI domains take CLK through their clock
 multiplexers. The sample domain's test input carries delay cells where its
 flops would arrive more than 0.30 ns ahead of the core flops, since its
