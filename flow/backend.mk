@@ -23,7 +23,7 @@ DIE_SIZE         = $(shell awk '/^DIEAREA/ {printf "%.3f", $$7 / 1000}' $(FLOW_B
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds backend_checks backend_checks_fails sram_clock sram_clock_fails
+.PHONY: cts route eco trim finish gds backend_checks backend_checks_fails sram_clock sram_clock_fails
 
 cts: stitch
 	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/hold_shift.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_RUN) flow/cts.tcl && $(BACKEND_RUN) flow/hold_shift.tcl,$(FLOW_BUILD)/cts.odb)
@@ -38,10 +38,18 @@ eco_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=extract $(BAC
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=repair $(BACKEND_RUN) flow/eco.tcl
 
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
+	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
 
-finish: eco
-	$(call run_stage,finish,$(FLOW_BUILD)/eco.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)
+# A third round on the ECO's database for the misses its repairs leave:
+# extraction by the ECO's own step, the shift mode's electrical misses, and
+# the mending with its incremental route (flow/trim.tcl)
+TRIM_ENV = ECO_ROUND=3 ECO_INPUT=$(FLOW_BUILD)/eco.odb ECO_OUTPUT=$(FLOW_BUILD)/trim.odb
+
+trim: eco
+	$(call run_stage,trim,$(FLOW_BUILD)/eco.odb flow/trim.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(TRIM_ENV) ECO_STEP=extract $(BACKEND_RUN) flow/eco.tcl && $(TRIM_ENV) TRIM_STEP=shift $(BACKEND_RUN) flow/trim.tcl && $(TRIM_ENV) TRIM_STEP=repair $(BACKEND_RUN) flow/trim.tcl,$(FLOW_BUILD)/trim.odb)
+
+finish: trim
+	$(call run_stage,finish,$(FLOW_BUILD)/trim.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)
 
 # The seal ring comes from the kit's own PCell, which needs its KLayout
 # technology; the stream and the fill need only the layer map.

@@ -8,7 +8,7 @@ set build   $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/eco.odb
+read_db $build/trim.odb
 kit_dont_use
 corner_rc $platform
 set ::clock_tree_built 1
