@@ -107,7 +107,13 @@ set edits 0
 set done_nets {}
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 foreach pin_name [lsort -unique [concat $electrical_pins $setup_pins]] {
+  # brackets in the instance's name are escaped; a macro's bus pin keeps its
+  # index (A_DOUT[1])
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    set slash [string last / $pin_name]
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]][string range $pin_name $slash end]"]
+  }
   if {[llength $pin] != 1} { error "trim: pin $pin_name not found" }
   set term [sta::sta_to_db_pin $pin]
   set net [$term getNet]
