@@ -1,0 +1,111 @@
+..
+   ===========================================================================
+   e12_eco_rounds.rst            ECO rounds, late clock leaves and the trim
+   ===========================================================================
+
+=========================================================
+e10 to e12: ECO in rounds, late clock leaves and the trim
+=========================================================
+
+All three runs start from e09's routed database (route.odb of the flow at
+16a258b, unchanged since: no input of the stages up to routing differs), in
+a copy of e09's run folder, with eight threads. Only the ECO and the stages
+after it ran again.
+
+1. e10: two ECO rounds and a shift-mode hold step (commit b847e9b)
+====================================================================
+
+e09's single ECO round read -0.007 ns after its repair and -1.504 ns once
+its result was extracted: the nets that a round changes have no extracted
+wire in that round. The ECO now runs twice. The second round extracts the
+first round's result and repairs what the new wires show. Each round also
+times the shift mode on the same extraction and lists the hold and removal
+endpoints under 0.08 ns, and the repair puts delay cells ahead of them where
+the function mode has 0.3 ns of room beyond the cells' delay.
+
+=========================  ==============  ==============
+Slow corner, func          Round 1         Round 2
+=========================  ==============  ==============
+Extracted, before repair   -1.819 ns       -0.187 ns
+After electrical repair    -1.497 ns       -0.271 ns
+After setup repair         -0.007 ns       0.000 ns
+Nets routed again          657             64
+=========================  ==============  ==============
+
+The finishing stage's extraction read setup met (0.000 ns) and hold
++0.186 ns slow and +0.077 ns fast. The shift step put 147 delay cells on
+endpoints that the function mode's hold repair also mends. Clock check
+(func, slow, extracted): insertion 2.838 ns, skew 0.701 ns, beam 0's SRAMs
+leading by 0.026 and 0.024 ns.
+
+2. e11: late clock leaves moved on extracted arrivals (commit 80a5f86)
+========================================================================
+
+Read on e09's final database at the slow corner (record e09_correlation,
+section x03 for the cause), the core flops spread from 2.159 to 2.826 ns,
+but only five lay more than 0.56 ns after the earliest: one estimator flop
+behind an early-leaf delay buffer (2.826 ns) and four read registers of
+beam 2's histogram memory behind a leaf that the tree reached by a 216 um
+detour (2.770 ns). Below 2.70 ns lay all but 47 of the 11,416 flops.
+
+In the first ECO round, on extracted arrivals, a leaf buffer with a flop
+more than 0.53 ns after the earliest now takes its clock from the nearest
+ancestor net of its own tree that puts its flops inside that window
+(flow/clock_tail.tcl; rules in specification 7.1). On e11's routed database
+10 leaves were late, and 3 were moved (eco_clock_tail.txt):
+
+====================================  =============  ==========  =========
+Leaf buffer                           Before (ns)    Predicted   Wire added
+====================================  =============  ==========  =========
+clk_leaf_213514033 (estimator)        2.862          2.395       173 um
+clkbuf_leaf_374 (beam 2 hist reads)   2.773          2.436       245 um
+clkbuf_leaf_163 (lane 1)              2.706          2.384       499 um
+====================================  =============  ==========  =========
+
+The other seven found no ancestor: the only near one had taken a leaf
+already, or the others were too early or over 500 um away. e11's shift step
+left to the function mode's hold repair every endpoint that also misses
+there, and put 35 delay cells.
+
+e11, clock check (func, slow, extracted): insertion 2.770 ns, skew 0.637 ns
+(e10 0.701, e09 0.690), flops from 2.171 to 2.770 ns, every SRAM input
+meeting setup, beam 0's SRAMs leading by 0.018 ns. Finishing stage: setup
+-0.007 ns at one endpoint, hold +0.192 ns slow and +0.075 ns fast.
+
+3. s06: sign-off of e11 at 2b72192
+==================================
+
+`make signoff SIGNOFF_ARGS=--record` in e11's folder (no stage input
+differs from 80a5f86):
+
+- slack: setup -0.006974 ns, 1 of 24,645 endpoints, lane 0's b_beam to
+  hist_din[3] through an o21ai_1 that drives 166 fF (2.14 ns, 2.47 ns of
+  slew). Shift hold and shift removal are met, so their pending rows stand
+  over nothing.
+- electrical: 2 slew pins (beam 3 power_ram A_DIN[23] and [24], 0.627 and
+  0.612 ns against 0.595), capacitance on SRAM outputs (result_ram
+  A_DOUT[58] 86.8 fF, beam 2 hist_ram A_DOUT[13] 78.9 fF, against 64) and,
+  in the shift mode only, two buf_1 fanout buffers over 300 fF (fanout11425
+  335.5 fF, fanout10722 327.1 fF), which the function mode holds constant.
+
+4. e12: trim, a third round on the ECO's database (commit b868743)
+==================================================================
+
+The misses of s06 each sit at one driver, so the trim stage
+(flow/trim.tcl) mends them there: weak buffers become buf_8, an SRAM output
+gets a buf_8 at its pin, an SRAM input over its slew limit a buf_8 beside
+it, any other driver a buf_8 beside it; on each setup path within 0.05 ns
+the slowest data stage over 80 fF is mended the same way. On e11's ECO
+database it mended 11 nets (two o21ai_1 stages of 2.14 and 2.11 ns, two
+buf_1 made buf_8, five SRAM outputs, two SRAM inputs) and routed 21 nets
+again. Its own estimate after the edits read -0.091 ns, with the new short
+nets unextracted; the finishing stage's extraction read setup met
+(0.000 ns), hold +0.190 ns slow and +0.079 ns fast, and no slew or
+capacitance miss but the 12 output pads' pins, which face the board and are
+not judged by the sign-off.
+
+The ECO stage of e12 is e11's (eco.tcl at 80a5f86): b868743 moves the ECO's
+shared steps into flow/eco_route.tcl without changing them, so the eco
+stage's inputs differ by that move only, and e12 was made with
+`make -o eco gds`. A build from a clean checkout runs the ECO again from
+the moved code.
