@@ -145,13 +145,14 @@ the run that covers it.
 ====  ==============================================  ========  ==============================================  ============================
 ID    Failing case                                    Severity  Fix or reason for none                          Covered by
 ====  ==============================================  ========  ==============================================  ============================
-C1    The skew window of 7.2 is exactly 0.60 ns,      high      None yet. The estimate now takes the routed     Clock checks of e07, e08
-      and t07 already spreads its flops over                    layer shares, which brought e06's estimated     and e09, slow, extracted;
-      0.398 ns on estimates. From estimate to                   spread to 0.35 ns. Run x03 found the late       run x03
-      extraction e05's spread grew by 0.28 ns,                  tail in u_est's 1.7 mm gated tree and in the
-      unevenly by unit (-0.06 to -0.44 ns).                     lane channels, beyond a leaf trim; a gate copy
-                                                                per region and channel subtrees are proposed,
-                                                                and C1 stays open (e09: 0.690 ns slow).
+C1    The skew window of 7.2 is exactly 0.60 ns,      high      Partly. The estimate takes the routed layer     Clock checks of e07, e08,
+      and t07 already spreads its flops over                    shares, which brought e06's estimated spread    e09, e11 and e12, slow,
+      0.398 ns on estimates. From estimate to                   to 0.35 ns. Run x03 found the late tail in      extracted; run x03
+      extraction e05's spread grew by 0.28 ns,                  u_est's 1.7 mm gated tree and in the lane
+      unevenly by unit (-0.06 to -0.44 ns).                     channels. The ECO now moves late leaves to a
+                                                                nearer ancestor net on extracted arrivals
+                                                                (7.1), which took e09's 0.690 ns to 0.625 ns
+                                                                in e12; C1 stays open at the slow corner.
 C2    The ECO's tap trim moves an SRAM's arrival      high      Kept as a trim. Moving a tap to another tree    Clock check of e07, slow,
       by only -0.09 to +0.06 ns over buf_1 to                   net after the route, with a lead check that     extracted
       buf_16, while e05's leads moved by up to                  stops the ECO, stays open.

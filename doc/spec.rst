@@ -443,10 +443,13 @@ first tree of this distribution (t07, on the placement of e06) read 2.58 ns
 mean and 2.78 ns latest on estimates. The first layout built with it (e08)
 read 2.37 ns mean and 2.93 ns insertion at the slow corner once extracted,
 and e09 read 2.37 ns and 2.83 ns. e09's flops spread over 0.67 ns there,
-against 0.35 to 0.40 ns on the estimates that the tree was balanced on, so
-the skew limit is not yet met at the slow corner. The late flops are those
-of the estimator, whose gated tree spans 1.7 mm, and those inside the lane
-channels, which the tree reaches only through the channel mouths.
+against 0.35 to 0.40 ns on the estimates that the tree was balanced on. The
+late flops are those of the estimator, whose gated tree spans 1.7 mm, and
+those inside the lane channels, which the tree reaches only through the
+channel mouths. With the ECO's move of late leaves (section 7.1), e12 reads
+2.758 ns of insertion and 0.625 ns of skew at the slow corner (flops from
+2.168 to 2.758 ns), 0.498 ns at typical and 0.400 ns at fast, so the skew
+limit is not yet met at the slow corner.
 
 The flop arrival spread must stay within 0.35 ns. The SRAM pins arrive
 0.15 to 0.25 ns ahead of the mean flop arrival. In the worst arrangement the

@@ -109,3 +109,33 @@ shared steps into flow/eco_route.tcl without changing them, so the eco
 stage's inputs differ by that move only, and e12 was made with
 `make -o eco gds`. A build from a clean checkout runs the ECO again from
 the moved code.
+
+5. e12: clock and worst paths
+=============================
+
+Clock check (scripts/clock_check.tcl on final.odb and the run's extraction,
+both modes alike):
+
+======  ==============  ===========  =========================================
+Corner  Insertion (ns)  Skew (ns)    Misses
+======  ==============  ===========  =========================================
+slow    2.758           0.625        skew; beam 0's SRAMs lead by 0.018 ns
+typ     1.889           0.498        none
+fast    1.367           0.400        none
+======  ==============  ===========  =========================================
+
+At the slow corner the flops spread from 2.168 to 2.758 ns (e09: 2.159 to
+2.826). The leaves that the ECO could not move are the latest: two estimator
+leaves whose one near ancestor had taken a leaf already, and lane 1's
+leaves, whose ancestors were too early or over 500 um away. Letting an
+ancestor take more than one leaf, with the added wire counted in its
+prediction, or a new tap buffer for such leaves, is the next step; neither
+was run. Beam 0's two SRAM taps are at their strongest drive, and an earlier
+arrival for them needs the same kind of move, not yet written.
+
+The 20 worst setup endpoints of e12 (scripts/worst_paths.tcl, func, slow,
+extracted) are 11 wire, 8 logic and 1 clock: the clock one is the lockup
+latch behind the SPI's falling-edge flop, which reads 0.000 ns by time
+borrowing; the worst flop-to-flop path is +0.296 ns, lane 0's fine_land[4]
+into the pending sums (6.69 ns of logic, a 1.41 ns stage). Clock paths
+start at the flops' late arrivals of 2.27 to 2.58 ns.
