@@ -32,15 +32,7 @@ set reports $build/reports
 set round   $::env(ECO_ROUND)
 file mkdir $reports
 
-read_db $::env(ECO_INPUT)
-kit_dont_use
-corner_rc $platform
-set ::clock_tree_built 1
-if {$::env(ECO_STEP) eq "shift"} {
-  read_sdc constraints/shift.sdc
-} else {
-  read_sdc constraints/func.sdc
-}
+open_routed $::env(ECO_INPUT) [expr {$::env(ECO_STEP) eq "shift" ? "shift" : "func"}]
 
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

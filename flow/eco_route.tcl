@@ -2,6 +2,15 @@
 # eco_route.tcl            shared steps of the ECO rounds on a routed database
 # ============================================================================
 
+# A routed database with the kit's settings and one mode's constraints
+proc open_routed {database mode} {
+  read_db $database
+  kit_dont_use
+  corner_rc $::platform
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+}
+
 proc report_slack {stage} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -28,15 +28,7 @@ set spef    $build/eco/routed_$round.spef
 set shift_list $build/eco/trim_shift_electrical.txt
 file mkdir $reports
 
-read_db $::env(ECO_INPUT)
-kit_dont_use
-corner_rc $platform
-set ::clock_tree_built 1
-if {$::env(TRIM_STEP) eq "shift"} {
-  read_sdc constraints/shift.sdc
-} else {
-  read_sdc constraints/func.sdc
-}
+open_routed $::env(ECO_INPUT) [expr {$::env(TRIM_STEP) eq "shift" ? "shift" : "func"}]
 read_corner_spefs $spef
 
 if {$::env(TRIM_STEP) eq "shift"} {
