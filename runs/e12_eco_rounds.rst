@@ -76,7 +76,9 @@ meeting setup, beam 0's SRAMs leading by 0.018 ns. Finishing stage: setup
 ==================================
 
 `make signoff SIGNOFF_ARGS=--record` in e11's folder (no stage input
-differs from 80a5f86):
+differs from 80a5f86). It was stopped during its DRC, with s07 below, since
+the stop matched both runs' command; its DRC and the project's checks did
+not run. Every other check had ended:
 
 - slack: setup -0.006974 ns, 1 of 24,645 endpoints, lane 0's b_beam to
   hist_din[3] through an o21ai_1 that drives 166 fF (2.14 ns, 2.47 ns of
@@ -139,3 +141,39 @@ latch behind the SPI's falling-edge flop, which reads 0.000 ns by time
 borrowing; the worst flop-to-flop path is +0.296 ns, lane 0's fine_land[4]
 into the pending sums (6.69 ns of logic, a 1.41 ns stage). Clock paths
 start at the flops' late arrivals of 2.27 to 2.58 ns.
+
+6. s07, s08 and r2: sign-off of e12
+===================================
+
+s07 (`make -o eco signoff` at b868743) ended its timing and electrical
+checks with nothing failing but the five pending rows, which then stood over
+nothing: setup, shift hold and shift removal met, no slew or capacitance
+miss. It was stopped there, the rows were removed (signoff/pending is
+empty), and s08 ran the same at d0a639d.
+
+s08 ended ``SIGNOFF PASS loksa_chip: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Excerpts: setup and hold met in both
+modes at every corner (worst hold +0.079 ns at fast; core_clk setup
++0.296 ns at slow, and 0.000 ns on the lockup latch behind the SPI's
+falling-edge flop, by time borrowing); no slew, capacitance or fanout miss
+but the 12 output pads' board pins, which the sign-off does not judge; IR
+drop VDD 1.44%, VSS 1.25%; power 75.5 mW; LVS 26 of 26 items; DRC 3 of 3
+items, with 823 markers inside black boxes where a bond pad meets its I/O
+cell not counted by the sign-off. DRC took 5,069 s of the run.
+
+After the sign-off command, `make signoff` runs the project's checks in a
+sub-make, which does not take `-o eco`: it began to run the ECO again in
+e12's folder and was stopped before it wrote any database (eco.odb and
+final.odb kept their times of 16:27 and 18:09). Those checks were then run
+as `make -o eco -o trim check_routed check_chains scan_shift reset-xsim`
+in e12's folder (all pass), and the clock check and the hold-area and
+utilization scripts directly on e12 (section 5).
+
+The first release run at d0a639d was killed by the kernel at 19:03 (exit
+137) while s08, the hand-off views and the SRAM clock table ran beside it
+and memory ran short; it had passed lock, grid, bench and coverage. r2 is
+the release run started again once s08's sign-off command had ended.
+
+r2 (`signoff run signoff/loksa_chip.toml --release -j 8`) started at 20:07
+and had not ended when this record was written; its verdict is not
+recorded here.

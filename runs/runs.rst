@@ -52,6 +52,13 @@ x03    5ea3ae1   clock check  --         --          --      --         --     -
 e09    16a258b   GDS          -1.504     -26.31      +0.042  0          0      1,673,400       fitted C, reset trees; skew 0.690 slow
 s05    eee54ef   sign-off     -1.504     -26.31      -0.027  --         0      1,673,400       full run on e09: FAIL, recovery met
 r1     eee54ef   release      -1.504     -26.31      -0.027  --         0      1,673,400       --release on e09: FAIL, slack and electrical
+e10    b847e9b   GDS          0.000      0.000       +0.077  0          0      --              two ECO rounds, shift hold step; skew 0.701
+e11    80a5f86   GDS          -0.007     -0.007      +0.075  0          0      --              late clock leaves moved; skew 0.637 slow
+s06    2b72192   sign-off     -0.007     -0.007      +0.079  --         --     --              on e11: 1 setup endpoint, 5 SRAM pins; stopped in DRC
+e12    b868743   GDS          +0.296     0.000       +0.079  0          0      --              trim stage on e11's ECO; skew 0.625 slow
+s07    b868743   sign-off     +0.296     0.000       +0.079  --         --     --              on e12: only pending rows over nothing; stopped
+s08    d0a639d   sign-off     +0.296     0.000       +0.079  --         0      1,675,052       on e12, pending empty: SIGNOFF PASS, 29
+r2     d0a639d   release      --         --          --      --         --     --              --release on e12: not ended at this commit
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -64,4 +71,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e05 and s02: first complete layout, sign-off",
 "m01 to e08: clock distribution and closure",
 "r03: tests for the mutant survivors of s04",
-"x02 to e09: estimate correlation, ECO and reset trees".
+"x02 to e09: estimate correlation, ECO and reset trees",
+"e10 to e12: ECO in rounds, late clock leaves and the trim".
