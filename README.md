@@ -24,9 +24,10 @@ are those of e09 (flow 16a258b, no input changed since), the ECO is that of
 80a5f86, and the trim stage and the finishing stages are b868743's. s08 is
 its full sign-off, made by `make -o eco signoff` at commit d0a639d, and r2
 its release run at the same commit, not ended when this README was
-written. This README is at the commit after
-3ba94f4, whose flow differs from b868743 only by moved code (see Use). CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed
-at d0a639d in 13 min 30 s on this machine.
+written. This README is at the commit after 3ba94f4, whose flow differs
+from b868743 only by moved code (see Use). CI (`.ci/run` in a fresh clone,
+empty HOME, NUM_THREADS=4) passed at d0a639d in 13 min 30 s on this
+machine.
 
 ## Targets
 
