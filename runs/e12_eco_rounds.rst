@@ -175,5 +175,6 @@ and memory ran short; it had passed lock, grid, bench and coverage. r2 is
 the release run started again once s08's sign-off command had ended.
 
 r2 (`signoff run signoff/loksa_chip.toml --release -j 8`) started at 20:07
-and had not ended when this record was written; its verdict is not
-recorded here.
+and ended at 21:11 with ``SIGNOFF PASS loksa_chip: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``. Release 1.0 is its commit,
+d0a639d.

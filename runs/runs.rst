@@ -58,7 +58,7 @@ s06    2b72192   sign-off     -0.007     -0.007      +0.079  --         --     -
 e12    b868743   GDS          +0.296     0.000       +0.079  0          0      --              trim stage on e11's ECO; skew 0.625 slow
 s07    b868743   sign-off     +0.296     0.000       +0.079  --         --     --              on e12: only pending rows over nothing; stopped
 s08    d0a639d   sign-off     +0.296     0.000       +0.079  --         0      1,675,052       on e12, pending empty: SIGNOFF PASS, 29
-r2     d0a639d   release      --         --          --      --         --     --              --release on e12: not ended at this commit
+r2     d0a639d   release      +0.296     0.000       +0.079  --         0      1,675,052       --release on e12: SIGNOFF PASS, 30; release 1.0
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

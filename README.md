@@ -23,8 +23,7 @@ the layout of commit b868743 on the RTL of 8a165df: the stages up to routing
 are those of e09 (flow 16a258b, no input changed since), the ECO is that of
 80a5f86, and the trim stage and the finishing stages are b868743's. s08 is
 its full sign-off, made by `make -o eco signoff` at commit d0a639d, and r2
-its release run at the same commit, not ended when this README was
-written. This README is at the commit after 3ba94f4, whose flow differs
+its release run at the same commit, which passed. This README is at the commit after 3ba94f4, whose flow differs
 from b868743 only by moved code (see Use). CI (`.ci/run` in a fresh clone,
 empty HOME, NUM_THREADS=4) passed at d0a639d in 13 min 30 s on this
 machine.
@@ -68,9 +67,11 @@ target runs after it did not run there: its sub-make, which does not take
 `-o eco`, began to run the ECO again and was stopped. They were run on e12
 by themselves (below).
 
-Release: none named yet. The release run r2 (`signoff run --release` at
-d0a639d on e12) was still running when this README was written, so its
-verdict is not given here and release 1.0 is not named.
+Release: 1.0 is commit d0a639d. Its release run r2 (`signoff run
+signoff/loksa_chip.toml --release -j 8` on e12) ended `SIGNOFF PASS
+loksa_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+The project's clock check still misses skew and beam 0's SRAM leads at the
+slow corner (Open, below); the sign-off command does not judge them.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
