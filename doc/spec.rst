@@ -377,8 +377,18 @@ The nine SRAM clock pins are removed from the sink list before the tree is
 built. Each is then joined by one buffer on a tree net with at most 7 loads,
 chosen so that it arrives 0.20 ns (plus or minus 0.05) ahead of the mean flop
 arrival. This lead takes part of the SRAM input hold and adds margin to the
-read path. On the routed and extracted layout each tap buffer is resized to
-the drive whose arrival comes closest to that lead.
+read path. On the routed and extracted layout, in each round of the ECO,
+each tap buffer is resized (buf_2 to buf_16, with at most 0.18 ns of slew at
+the SRAM pin at the slow corner) to the drive whose arrival comes closest to
+that lead, or to a smaller one where the earliest flop lies less than
+0.21 ns ahead of the mean, so that no SRAM pin arrives within 0.01 ns of the
+earliest flop; the lead stays inside 0.15 to 0.25 ns. In the first round a
+tap still more than 0.03 ns late moves to 25 um from the driver of an
+ancestor net of its tree and drives the long wire to its SRAM itself: the
+nearest ancestor whose predicted arrival lies within 0.03 ns of the aim, or
+else the closest one if it halves the error. The ancestor keeps the fanout
+limit, lies within 500 um of the SRAM pin and takes no other move, and the
+SRAM's inputs keep 0.1 ns of setup slack beyond the advance.
 
 Routing moves some leaves late that the estimates had placed inside the
 window. In the first round of the ECO, on extracted arrivals, every leaf

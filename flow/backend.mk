@@ -38,7 +38,7 @@ eco_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=extract $(BAC
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=repair $(BACKEND_RUN) flow/eco.tcl
 
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
+	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl flow/sram_taps.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(call eco_round,1,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/eco.odb),$(FLOW_BUILD)/eco.odb)
 
 # A third round on the ECO's database for the misses its repairs leave:
 # extraction by the ECO's own step, the shift mode's electrical misses, and
@@ -46,7 +46,7 @@ eco: route
 TRIM_ENV = ECO_ROUND=3 ECO_INPUT=$(FLOW_BUILD)/eco.odb ECO_OUTPUT=$(FLOW_BUILD)/trim.odb
 
 trim: eco
-	$(call run_stage,trim,$(FLOW_BUILD)/eco.odb flow/trim.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(TRIM_ENV) ECO_STEP=extract $(BACKEND_RUN) flow/eco.tcl && $(TRIM_ENV) TRIM_STEP=shift $(BACKEND_RUN) flow/trim.tcl && $(TRIM_ENV) TRIM_STEP=repair $(BACKEND_RUN) flow/trim.tcl,$(FLOW_BUILD)/trim.odb)
+	$(call run_stage,trim,$(FLOW_BUILD)/eco.odb flow/trim.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_tail.tcl flow/sram_taps.tcl $(KIT_SCRIPT) $(FUNC_SDC) $(SHIFT_SDC),$(TRIM_ENV) ECO_STEP=extract $(BACKEND_RUN) flow/eco.tcl && $(TRIM_ENV) TRIM_STEP=shift $(BACKEND_RUN) flow/trim.tcl && $(TRIM_ENV) TRIM_STEP=repair $(BACKEND_RUN) flow/trim.tcl,$(FLOW_BUILD)/trim.odb)
 
 finish: trim
 	$(call run_stage,finish,$(FLOW_BUILD)/trim.odb flow/finish.tcl $(KIT_SCRIPT) $(FUNC_SDC),$(BACKEND_RUN) flow/finish.tcl,$(FLOW_BUILD)/final.odb)

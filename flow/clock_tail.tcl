@@ -18,11 +18,39 @@
 # the earliest flop. The prediction is the ancestor's driver arrival, 0.25 ps a micron of
 # clock wire to the leaf buffer, and the leaf's own cell and wire delays
 # unchanged, which holds while the added wire is short against the
-# ancestor's own: so an ancestor takes at most one leaf, over no more than
-# 500 um. An ancestor keeps the fanout limit of 8, trunk nets are left
-# alone, and a flop keeps 0.1 ns of setup slack beyond the advance. Clock
+# ancestor's own: so an ancestor takes at most one leaf or SRAM tap (the
+# tap moves of flow/sram_taps.tcl run first), over no more than 500 um. An
+# ancestor keeps the fanout limit of 8, trunk nets are left alone, and a
+# flop keeps 0.1 ns of setup slack beyond the advance. Clock
 # gates bound a tree, so a gated flop stays behind its gate. Both nets of a
 # move lose their wires and are routed again with the ECO's other changes.
+
+# The ancestor nets of a clock buffer's input net, nearest first, each as
+# {net parent parent_driver loads}: the net, the buffer that drives it, that
+# buffer's output term and the net's load count. The walk ends at a clock
+# gate or any other cell that is not a buffer, at the trunk and at a net
+# marked do-not-touch. The net that the buffer hangs on now is not listed.
+proc clock_ancestors {input_net} {
+  set found {}
+  set net $input_net
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_trunk* [$inst getName]]} break
+    set net [[$inst findITerm A] getNet]
+    set parent_driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set parent_driver $term } }
+    if {$parent_driver eq ""} break
+    set parent [$parent_driver getInst]
+    if {[string match clk_trunk* [$parent getName]] || [$net isDoNotTouch]} break
+    set loads 0
+    foreach term [$net getITerms] { if {[$term isInputSignal]} { incr loads } }
+    lappend found [list $net $parent $parent_driver $loads]
+  }
+  return $found
+}
 
 proc clock_tail {flop_pins window report_file} {
   set per_um 0.00025
@@ -58,7 +86,7 @@ proc clock_tail {flop_pins window report_file} {
   }
 
   set moved 0
-  set taken [dict create]
+  if {![info exists ::clock_taken]} { set ::clock_taken [dict create] }
   foreach {name latest} [lsort -stride 2 -index 1 -real -decreasing $leaves] {
     set leaf [[ord::get_db_block] findInst $name]
     set input [$leaf findITerm A]
@@ -85,22 +113,9 @@ proc clock_tail {flop_pins window report_file} {
     # ancestors up to the gate or the trunk
     set best ""
     set best_distance 1e9
-    set net $input_net
-    while {1} {
-      set driver ""
-      foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
-      if {$driver eq ""} break
-      set inst [$driver getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_trunk* [$inst getName]]} break
-      set net [[$inst findITerm A] getNet]
-      set parent_driver ""
-      foreach term [$net getITerms] { if {[$term isOutputSignal]} { set parent_driver $term } }
-      if {$parent_driver eq ""} break
-      set parent [$parent_driver getInst]
-      if {[string match clk_trunk* [$parent getName]] || [$net isDoNotTouch]} break
-      set loads 0
-      foreach term [$net getITerms] { if {[$term isInputSignal]} { incr loads } }
-      if {$loads >= 8 || [dict exists $taken [$net getName]]} continue
+    foreach ancestor [clock_ancestors $input_net] {
+      lassign $ancestor net parent parent_driver loads
+      if {$loads >= 8 || [dict exists $::clock_taken [$net getName]]} continue
       lassign [$parent getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
       set out_name [string map {\\ ""} "[$parent getName]/[[$parent_driver getMTerm] getName]"]
@@ -124,7 +139,7 @@ proc clock_tail {flop_pins window report_file} {
     }
     $input disconnect
     $input connect $best
-    dict set taken [$best getName] 1
+    dict set ::clock_taken [$best getName] 1
     puts $report "  $name: moved from [$input_net getName] to [$best getName]"
     incr moved
   }

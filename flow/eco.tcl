@@ -25,6 +25,7 @@
 
 source flow/kit.tcl
 source flow/clock_tail.tcl
+source flow/sram_taps.tcl
 source flow/eco_route.tcl
 
 set build   $::env(FLOW_BUILD)
@@ -105,46 +106,16 @@ report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before_$round.txt
 lassign [eco_begin] before masters
 
-# SRAM clock taps on extracted arrivals
-# The tree stage sets each tap on estimates. Here every tap buffer takes the
-# size whose extracted arrival at its SRAM comes closest to 0.20 ns ahead of
-# the mean flop at the slow corner. Nothing weaker than buf_4 is tried: a
-# buf_1 tap gave SRAM clock pins up to 218 ps of slew at typical (t07),
-# over the 150 ps limit. A resized tap is
-# legalized and its nets routed again with the rest of the changes.
+# SRAM clock taps on extracted arrivals (flow/sram_taps.tcl): every tap is
+# sized again, and in the first round a late one takes an earlier tree net
 set flop_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend flop_pins $pin }
 }
-set flop_sum 0.0
-foreach pin $flop_pins { set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}] }
-set flop_mean [expr {$flop_sum / [llength $flop_pins]}]
-set tap_report [open $reports/eco_sram_taps_$round.txt w]
-puts $tap_report [format "%-32s %-14s %-14s %8s %8s" tap before after lead_before lead_after]
-foreach tap [get_cells -quiet sram_clk_tap_*] {
-  set output [get_pins -of_objects $tap -filter "direction == output"]
-  set sram_pin ""
-  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    if {[get_property $load lib_pin_name] eq "A_CLK"} { set sram_pin $load }
-  }
-  if {$sram_pin eq ""} continue
-  set original [get_property $tap ref_name]
-  set lead_before [expr {$flop_mean - [get_property $sram_pin arrival_max_rise]}]
-  set best $original
-  set best_error [expr {abs($lead_before - 0.20)}]
-  foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    replace_cell $tap $master
-    set error [expr {abs($flop_mean - [get_property $sram_pin arrival_max_rise] - 0.20)}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
-    }
-  }
-  replace_cell $tap $best
-  set lead_after [expr {$flop_mean - [get_property $sram_pin arrival_max_rise]}]
-  puts $tap_report [format "%-32s %-14s %-14s %8.3f %8.3f" [get_full_name $tap] $original $best $lead_before $lead_after]
+foreach name [sram_taps $flop_pins $round $reports/eco_sram_taps_$round.txt] {
+  # a moved tap is legalized with the new cells
+  dict unset masters $name
 }
-close $tap_report
 
 # Late leaves of the core clock, in the first round only, so that the
 # second round extracts the moved leaves and repairs hold and setup on them
