@@ -383,14 +383,12 @@ the SRAM pin at the slow corner) to the drive whose arrival comes closest to
 that lead, or to a smaller one where the earliest flop lies less than
 0.21 ns ahead of the mean, so that no SRAM pin arrives within 0.01 ns of the
 earliest flop; the lead stays inside 0.15 to 0.25 ns. In the first round a
-tap still more than 0.03 ns off the aim, or ahead of the earliest flop,
-moves to 25 um from the driver of another net of the free tree and drives
-the long wire to its SRAM itself: the nearest net within 500 um of the SRAM
-pin whose predicted arrival lies within 0.03 ns of the aim, or else the
-closest one if it halves the error. The net keeps the fanout limit and takes
-no other move, the SRAM pin stays behind the earliest flop, and the SRAM
-keeps 0.1 ns of input setup slack beyond an advance, or of input hold and
-read-path setup beyond a delay.
+tap still more than 0.03 ns late moves to 25 um from the driver of an
+ancestor net of its tree and drives the long wire to its SRAM itself: the
+nearest ancestor whose predicted arrival lies within 0.03 ns of the aim, or
+else the closest one if it halves the error. The ancestor keeps the fanout
+limit, lies within 500 um of the SRAM pin and takes no other move, and the
+SRAM's inputs keep 0.1 ns of setup slack beyond the advance.
 
 Routing moves some leaves late that the estimates had placed inside the
 window. In the first round of the ECO, on extracted arrivals, every leaf
