@@ -20,22 +20,57 @@
 #   comes closest to that aim. A drive that gives the SRAM pin more than
 #   0.18 ns of slew at the slow corner is not taken: the sign-off limit is
 #   0.15 ns at typical, and a buf_1 tap gave 0.218 ns there (t07).
-# - In the first round, a tap still late by more than 0.03 ns takes its
-#   clock from an ancestor net of its own tree (flow/clock_tail.tcl), the
-#   nearest that brings the predicted arrival within 0.03 ns of the aim,
-#   or else the one that comes closest if that halves the error at least.
-#   The tap buffer moves to 25 um from the ancestor's driver towards the
-#   SRAM and drives the long wire itself, so that the ancestor's other loads
-#   see only its input. The prediction is the ancestor's driver arrival,
-#   0.25 ps a micron of clock wire from that driver to the SRAM pin, and the
-#   tap's own delay from its input to the SRAM pin, less the 0.25 ps a
-#   micron of the wire it drives now. The ancestor keeps the fanout limit
-#   of 8, lies within 500 um of the SRAM pin, takes no other move, and the
-#   SRAM's inputs keep 0.1 ns of setup slack beyond the advance. The moved
-#   taps are returned, so that the ECO legalizes them with its new cells.
+# - In the first round, a tap still more than 0.03 ns off the aim, or ahead
+#   of the earliest flop, takes its clock from another net of the free
+#   tree below the trunk: the net, within 150 um of the SRAM pin, nearest
+#   among those whose predicted arrival lies within 0.03 ns of the aim, or
+#   else the one that comes closest if that halves the error. In e14 four
+#   taps moved: two within 120 um arrived within 0.015 ns of the
+#   prediction, and two of beam 0's, 333 and 394 um from nets across the
+#   SRAM stack, 0.09 and 0.175 ns late with 0.29 and 0.51 ns of slew at the
+#   clock pin (record e13 and e14); so the reach is 150 um.
+#   The tap buffer moves to 25 um from the net's driver towards the SRAM
+#   and drives the long wire itself, so that the net's other loads see only
+#   its input. The prediction is the driver's arrival, 0.25 ps a micron of
+#   clock wire from that driver to the SRAM pin, and the tap's own delay
+#   from its input to the SRAM pin, less the 0.25 ps a micron of the wire it
+#   drives now. The net keeps the fanout limit of 8 and takes no other
+#   move; the SRAM pin stays 0.005 ns behind the earliest flop; an earlier
+#   clock leaves 0.1 ns of setup slack at the SRAM's inputs beyond the
+#   advance, and a later one 0.1 ns of hold at its inputs and of setup on
+#   its read paths beyond the delay. The moved taps are returned, so that
+#   the ECO legalizes them with its new cells.
 #   The second round extracts the moved taps and sizes them again.
 #
 # The SRAMs hang on the free core clock, so no tap crosses a clock gate.
+
+# The nets of the free tree below a net, each as {net driver driver_term
+# loads}: the walk goes down through buffers and stops at clock gates, flops
+# and the SRAM taps.
+proc free_tree_nets {top} {
+  set found {}
+  set queue [list $top]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        continue
+      }
+      if {![$term isInputSignal]} continue
+      incr loads
+      set inst [$term getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sram_clk_tap* [$inst getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} { lappend queue $out }
+    }
+    if {$driver ne "" && ![$net isDoNotTouch]} { lappend found [list $net [$driver getInst] $driver $loads] }
+  }
+  return $found
+}
 
 proc sram_taps {flop_pins round report_file} {
   set per_um 0.00025
@@ -79,10 +114,18 @@ proc sram_taps {flop_pins round report_file} {
     set arrival [get_property $sram_pin arrival_max_rise]
     puts $report [format "%-32s %-14s %-14s %8.3f %8.3f %8.3f" [get_full_name $tap] $original $best \
       [expr {$mean - $arrival_before}] [expr {$mean - $arrival}] [get_property $sram_pin slew_max]]
-    if {$round == 1 && $arrival - $target > $tolerance} { lappend moves [list $tap $sram_pin $arrival] }
+    if {$round == 1 && (abs($arrival - $target) > $tolerance || $arrival < $earliest)} {
+      lappend moves [list $tap $sram_pin $arrival]
+    }
   }
 
-  # late taps take their clock from an ancestor net
+  # Taps off the aim take their clock from another net of the free tree
+  set tree {}
+  if {[llength $moves]} {
+    set top [lindex [clock_ancestors [[[sta::sta_to_db_inst [lindex $moves 0 0]] findITerm A] getNet]] end 0]
+    set tree [free_tree_nets $top]
+    puts $report "free tree below [$top getName]: [llength $tree] nets"
+  }
   set moved {}
   foreach move $moves {
     lassign $move tap sram_pin arrival
@@ -91,32 +134,43 @@ proc sram_taps {flop_pins round report_file} {
     set input [$db_tap findITerm A]
     set input_net [$input getNet]
     set tail [expr {$arrival - [get_property [get_pins [apply $sta_name "$name/A"]] arrival_max_rise]}]
-    set worst_setup 1e9
-    foreach pin [get_pins -of_objects [get_cells -of_objects $sram_pin] -filter "direction == input"] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < $worst_setup} { set worst_setup $slack }
+    # worst slacks at the SRAM: setup and hold at its inputs, setup of its read paths
+    set slacks [dict create in_setup 1e9 in_hold 1e9 out_setup 1e9]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $sram_pin]] {
+      set direction [get_property $pin direction]
+      foreach {key property wanted} {in_setup slack_max input in_hold slack_min input out_setup slack_max output} {
+        if {$direction ne $wanted} continue
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack ne "INF" && $slack < [dict get $slacks $key]} { dict set slacks $key $slack }
+      }
     }
     lassign [$db_tap getLocation] tap_x tap_y
     lassign [[sta::sta_to_db_pin $sram_pin] getAvgXY] -> pin_x pin_y
     set tail [expr {$tail - $per_um * [ord::dbu_to_microns [expr {abs($pin_x - $tap_x) + abs($pin_y - $tap_y)}]]}]
-    set error [expr {$arrival - $target}]
+    set error [expr {abs($arrival - $target)}]
+    puts $report [format "  %s: arrival %.3f ns, tap delay less its wire %.3f ns; slack in setup %.3f, in hold %.3f, out setup %.3f" \
+      $name $arrival $tail [dict get $slacks in_setup] [dict get $slacks in_hold] [dict get $slacks out_setup]]
     set fits {}
     set closest ""
     set closest_error $error
-    foreach ancestor [clock_ancestors $input_net] {
-      lassign $ancestor net parent parent_driver loads
+    foreach candidate $tree {
+      lassign $candidate net parent parent_driver loads
+      if {$net eq $input_net} continue
       lassign [$parent getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$distance > 150} continue
       set out_name [string map {\\ ""} "[$parent getName]/[[$parent_driver getMTerm] getName]"]
       set predicted [expr {[get_property [get_pins [apply $sta_name $out_name]] arrival_max_rise] + $per_um * $distance + $tail}]
       set advance [expr {$arrival - $predicted}]
       set verdict ""
       if {$loads >= 8} { set verdict "fanout" }
       if {[dict exists $::clock_taken [$net getName]]} { set verdict "taken" }
-      if {$worst_setup < $advance + 0.1} { set verdict [format "setup slack %.3f ns" $worst_setup] }
-      if {$distance > 500} { set verdict "too far" }
-      puts $report [format "  %s: from %s (%d loads, %.0f um) predicted %.3f ns, lead %.3f %s" \
-        $name [$net getName] $loads $distance $predicted [expr {$mean - $predicted}] $verdict]
+      if {$predicted < $earliest + 0.005} { set verdict "ahead of the earliest flop" }
+      if {$advance > 0 && [dict get $slacks in_setup] < $advance + 0.1} { set verdict "input setup" }
+      if {$advance < 0 && min([dict get $slacks in_hold], [dict get $slacks out_setup]) < 0.1 - $advance} { set verdict "input hold or read setup" }
+      if {abs($predicted - $target) > 2 * $tolerance} continue
+      puts $report [format "    %s (%d loads, %.0f um) predicted %.3f ns, lead %.3f %s" \
+        [$net getName] $loads $distance $predicted [expr {$mean - $predicted}] $verdict]
       if {$verdict ne ""} continue
       if {abs($predicted - $target) <= $tolerance} { lappend fits [list [list $net $x $y] $distance] }
       if {abs($predicted - $target) < $closest_error} {
@@ -131,7 +185,7 @@ proc sram_taps {flop_pins round report_file} {
       set choice $closest
     }
     if {$choice eq ""} {
-      puts $report "  $name: no ancestor fits, left [format %.3f $error] ns late"
+      puts $report [format "  %s: no tree net fits, left %.3f ns off the aim" $name [expr {$arrival - $target}]]
       continue
     }
     lassign $choice net x y
