@@ -61,6 +61,7 @@ set setup_margin 0.05
 report_checks -path_delay max -group_path_count 50 -slack_max $setup_margin -fields {cap slew fanout} \
   -digits 3 > $reports/trim_setup_before.txt
 set setup_pins {}
+set paths 0
 set channel [open $reports/trim_setup_before.txt]
 set worst ""
 set worst_delay 0.0
@@ -79,13 +80,19 @@ foreach line [split [read $channel] \n] {
       set worst $pin
       set worst_delay $delay
     }
-  } elseif {[regexp {slack \((VIOLATED|MET)\)} $line] && $worst ne ""} {
-    lappend setup_pins $worst
-    puts [format "trim: setup path stage %s, %.3f ns" $worst $worst_delay]
+  } elseif {[regexp {slack \((VIOLATED|MET)\)} $line]} {
+    # a path whose stages all drive 80 fF or less, such as the lockup
+    # latch's time-borrowing path at 0.000 ns, has nothing to mend
+    incr paths
+    if {$worst ne ""} {
+      lappend setup_pins $worst
+      puts [format "trim: setup path stage %s, %.3f ns" $worst $worst_delay]
+    }
   }
 }
 close $channel
-if {[llength $setup_pins] == 0 && [sta::worst_slack_cmd max] < 1e-9 * $setup_margin} {
+puts "trim: [llength $setup_pins] stages to mend on $paths setup paths within $setup_margin ns"
+if {$paths == 0 && [sta::worst_slack_cmd max] < 1e-9 * $setup_margin} {
   error "trim: setup paths within $setup_margin ns, but none parsed from $reports/trim_setup_before.txt"
 }
 
