@@ -145,18 +145,23 @@ the run that covers it.
 ====  ==============================================  ========  ==============================================  ============================
 ID    Failing case                                    Severity  Fix or reason for none                          Covered by
 ====  ==============================================  ========  ==============================================  ============================
-C1    The skew window of 7.2 is exactly 0.60 ns,      high      Partly. The estimate takes the routed layer     Clock checks of e07, e08,
-      and t07 already spreads its flops over                    shares, which brought e06's estimated spread    e09, e11 and e12, slow,
-      0.398 ns on estimates. From estimate to                   to 0.35 ns. Run x03 found the late tail in      extracted; run x03
-      extraction e05's spread grew by 0.28 ns,                  u_est's 1.7 mm gated tree and in the lane
-      unevenly by unit (-0.06 to -0.44 ns).                     channels. The ECO now moves late leaves to a
+C1    The skew window of 7.2 is exactly 0.60 ns,      high      The estimate takes the routed layer shares,     Clock checks of e07, e08,
+      and t07 already spreads its flops over                    which brought e06's estimated spread to         e09, e11, e12, e13 and
+      0.398 ns on estimates. From estimate to                   0.35 ns. Run x03 found the late tail in         e15, slow, extracted;
+      extraction e05's spread grew by 0.28 ns,                  u_est's 1.7 mm gated tree and in the lane       run x03
+      unevenly by unit (-0.06 to -0.44 ns).                     channels. The ECO moves late leaves to a
                                                                 nearer ancestor net on extracted arrivals
                                                                 (7.1), which took e09's 0.690 ns to 0.625 ns
-                                                                in e12; C1 stays open at the slow corner.
-C2    The ECO's tap trim moves an SRAM's arrival      high      Kept as a trim. Moving a tap to another tree    Clock check of e07, slow,
-      by only -0.09 to +0.06 ns over buf_1 to                   net after the route, with a lead check that     extracted
-      buf_16, while e05's leads moved by up to                  stops the ECO, stays open.
-      0.43 ns from estimate to extraction.
+                                                                in e12 and e13, where an SRAM pin ahead of the
+                                                                earliest flop set the skew. With SRAM taps
+                                                                held behind the earliest flop (7.1), e15
+                                                                reads 0.566 ns at slow, in both modes.
+C2    The ECO's tap trim moves an SRAM's arrival      high      Partly. After the route, a tap off its aim      Clock checks of e13, e14
+      by only -0.09 to +0.06 ns over buf_1 to                   moves to another free-tree net within 150 um    and e15, slow, extracted
+      buf_16, while e05's leads moved by up to                  (7.1); two such moves in e15 land within
+      0.43 ns from estimate to extraction.                      0.015 ns. Beam 0's two SRAMs have no net
+                                                                that near which is early enough (e13, e14)
+                                                                and lead by 0.027 ns in e15: open.
 C3    A buf_1 tap gave SRAM clock pins up to          medium    The trim tries buf_4 and stronger only.         f7f1d8f; sign-off clocks
       0.218 ns of slew at typical (t07), over the                                                               item of e07
       150 ps limit.

@@ -10,10 +10,12 @@ Loksa-ADCP integration notes
 Loksa-ADCP is delivered as one flat hard block, ``loksa_chip``, which holds
 the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 2842.56 um on a side. ``make handoff`` makes the views below from a finished
-layout run. The current set comes from layout e12 (stages to routing of
-the flow of commit 16a258b, ECO of 80a5f86, trim and finishing stages of
-b868743, on the RTL of 8a165df) and its full sign-off s08 at d0a639d.
-s08 ended SIGNOFF PASS (29 checks passed).
+layout run. The current set comes from layout e15 (stages to routing of
+e13, a build of commit f38445f from an empty build folder; ECO, trim and
+finishing stages of commit 8dbb501) and its sign-off s10 at 8dbb501.
+s10 ended with every check passed but DRC, which had not ended when this was
+written; DRC and LVS of e13, whose stages to routing e15 shares, passed in
+s09.
 The misses of the project's clock check are listed in section 7.
 
 1. Hand-off views
@@ -30,12 +32,12 @@ runs again in that folder. The target fails when any view is missing, empty
 or cut short, and ``make handoff_fails`` shows that its check rejects a
 folder with one view removed and one left empty.
 
-The views, their sources and their sizes for e12 are given below.
+The views, their sources and their sizes for e15 are given below.
 
 ==================  ===========================  ==============================================  ==========
-View                File                         Made from                                       Size (e12)
+View                File                         Made from                                       Size (e15)
 ==================  ===========================  ==============================================  ==========
-Layout              gds/loksa_chip.gds           The run's final.gds, copied                     234.7 MB
+Layout              gds/loksa_chip.gds           The run's final.gds, copied                     234.8 MB
 Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.64 MB
 Timing, slow        lib/loksa_chip_slow.lib      final.odb, slow views and SPEF, OpenSTA         24.5 kB
                                                  write_timing_model
@@ -55,7 +57,7 @@ Constraints         sdc/func.sdc, sdc/shift.sdc  The mode constraints of the rep
 1.2 Notes on the views
 ----------------------
 
-The GDS is the stream that the DRC and LVS of s08 read. The abstract has a
+The GDS is the stream that the DRC and LVS of s10 read. The abstract has a
 pin for every signal and supply bond pad (70 x 70 um on TopMetal2). VDD and
 VSS also carry power grid shapes on TopMetal1 and TopMetal2. Obstructions
 cover Metal1 to TopMetal2.
@@ -68,10 +70,13 @@ The parasitics are the flow's own OpenRCX extraction with the kit's rules,
 written once at nominal. Each corner's file is a copy whose capacitance unit
 is scaled (``*C_UNIT 1.12 PF`` slow, ``1.0 PF`` typical, ``0.88 PF`` fast), as
 the flow times every extracted run (the specification, section 9.1). The
-three files are identical to those that e12 wrote. They hold no parasitics
+three files are identical to those that e15 wrote. They hold no parasitics
 for the nets between a bond pad and its pad cell, nor for the unconnected
-outputs of the clock tree's dummy loads (963 drivers in e08). s08 extracted
-its own parasitics, which are not part of the hand-off.
+outputs of the clock tree's dummy loads (963 drivers in e08). s10 extracted
+its own parasitics, which are not part of the hand-off. The models of e15
+read worst setup slack 0.000 ns at every corner (the lockup latch's
+time-borrowing path) and worst hold slack 0.189 ns slow, 0.128 ns typical
+and 0.076 ns fast in their own sessions.
 
 Each timing model is written in an OpenROAD session that loads only the
 views and SPEF of its own corner, so that no delay of another corner enters
@@ -155,8 +160,8 @@ The sample and SPI domains take their clock through a ``clock_mux``, which
 selects CLK while TEST_MODE is 1, so every flop runs from CLK in test. The
 core clock gates are opened by SCAN_EN. The distribution is described in
 the specification, section 7. The insertion delay from the CLK pin measured
-on e12 (clock check, extracted, board driver of drive 8) is 2.758 ns slow,
-1.889 ns typical and 1.367 ns fast.
+on e15 (clock check, extracted, board driver of drive 8) is 2.729 ns slow,
+1.859 ns typical and 1.338 ns fast.
 
 4. Resets
 =========
@@ -170,7 +175,7 @@ in reset. The soft resets are those of the interface specification, section
 
 While TEST_MODE is 1 the synchronizers are bypassed and RST_N reaches every
 flop directly (the specification, section 4.3). Recovery of the reset
-trees is met in both modes in s08, and so is removal, at every corner.
+trees is met in both modes in s10, and so is removal, at every corner.
 
 5. Board timing
 ===============
@@ -227,7 +232,7 @@ tied off in their wrappers, so the SRAMs have no test access of their own.
 
 The four chains are stitched by placement, grouped by clock domain, with a
 lockup latch (sg13g2_dllrq_1) where a chain changes domain or clock edge.
-The chains of e12 (whose stages up to routing are those of e09) are listed
+The chains of e15 (whose stages up to routing are those of e13) are listed
 below, from the chain report of its stitch stage. Chain 0 starts with falling-edge flops, and the first of them adds
 no shift cycle.
 
@@ -241,8 +246,8 @@ Chain  Flops  Shift cycles  Latches  Domains in chain order
 =====  =====  ============  =======  ======================================
 
 One load of the longest chain takes 2925 cycles, 117.0 us at 25 MHz. The
-shift simulation passes through all four chains of e12, on the stitched and
-on the final database.
+shift simulation passes through all four chains of e15's stitched
+database (the scan_shift target).
 
 6.3 Tester timing
 -----------------
@@ -266,15 +271,14 @@ The figures below rest on estimates.
   9.2).
 * The fast SRAM view is at -55 C against -40 C for the cells (section 1.2).
 
-The layout misses the targets below in the project's clock check of e12
+The layout misses the target below in the project's clock check of e15
 (the runs table). The sign-off command's timing and electrical checks pass
-in s08.
+in s10.
 
 ===============================  ==============================================
-Item                             Figure (e12, slow, extracted)
+Item                             Figure (e15, slow, extracted)
 ===============================  ==============================================
-Skew, both modes                 0.625 ns against 0.6 ns
-Lead of beam 0's two SRAMs       0.018 ns against 0.20 +- 0.05 ns
+Lead of beam 0's two SRAMs       0.027 and 0.026 ns against 0.20 +- 0.05 ns
 ===============================  ==============================================
 
 The following was not run. No test patterns were generated and no fault

@@ -383,12 +383,17 @@ the SRAM pin at the slow corner) to the drive whose arrival comes closest to
 that lead, or to a smaller one where the earliest flop lies less than
 0.21 ns ahead of the mean, so that no SRAM pin arrives within 0.01 ns of the
 earliest flop; the lead stays inside 0.15 to 0.25 ns. In the first round a
-tap still more than 0.03 ns late moves to 25 um from the driver of an
-ancestor net of its tree and drives the long wire to its SRAM itself: the
-nearest ancestor whose predicted arrival lies within 0.03 ns of the aim, or
-else the closest one if it halves the error. The ancestor keeps the fanout
-limit, lies within 500 um of the SRAM pin and takes no other move, and the
-SRAM's inputs keep 0.1 ns of setup slack beyond the advance.
+tap still more than 0.03 ns off the aim, or ahead of the earliest flop,
+moves to 25 um from the driver of another net of the free tree and takes
+its clock there: the nearest net within 150 um of the SRAM pin whose
+predicted arrival lies within 0.03 ns of the aim, or else the closest one if
+it halves the error. The net keeps the fanout limit and takes no other move,
+the SRAM pin stays behind the earliest flop, and the SRAM keeps 0.1 ns of
+input setup slack beyond an advance, or of input hold and read-path setup
+beyond a delay. Moves of up to 120 um landed within 0.015 ns of their
+prediction; two of 333 and 394 um across beam 0's SRAM stack arrived 0.09
+and 0.175 ns late with up to 0.51 ns of slew at the clock pin (e14), hence
+the reach of 150 um.
 
 Routing moves some leaves late that the estimates had placed inside the
 window. In the first round of the ECO, on extracted arrivals, every leaf
@@ -456,10 +461,13 @@ and e09 read 2.37 ns and 2.83 ns. e09's flops spread over 0.67 ns there,
 against 0.35 to 0.40 ns on the estimates that the tree was balanced on. The
 late flops are those of the estimator, whose gated tree spans 1.7 mm, and
 those inside the lane channels, which the tree reaches only through the
-channel mouths. With the ECO's move of late leaves (section 7.1), e12 reads
-2.758 ns of insertion and 0.625 ns of skew at the slow corner (flops from
-2.168 to 2.758 ns), 0.498 ns at typical and 0.400 ns at fast, so the skew
-limit is not yet met at the slow corner.
+channel mouths. With the ECO's move of late leaves (section 7.1), e12 and
+e13 read 2.758 ns of insertion and 0.625 ns of skew at the slow corner, set
+by an SRAM pin 0.035 ns ahead of the earliest flop. With the SRAM taps moved
+behind the earliest flop, e15 reads 2.729 ns of insertion and 0.566 ns of
+skew at the slow corner (flops from 2.177 to 2.729 ns), 0.436 ns at typical
+and 0.352 ns at fast, in both modes. Beam 0's two SRAMs still lead the mean
+flop by only 0.027 and 0.026 ns at the slow corner.
 
 The flop arrival spread must stay within 0.35 ns. The SRAM pins arrive
 0.15 to 0.25 ns ahead of the mean flop arrival. In the worst arrangement the

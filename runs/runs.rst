@@ -59,6 +59,11 @@ e12    b868743   GDS          +0.296     0.000       +0.079  0          0      -
 s07    b868743   sign-off     +0.296     0.000       +0.079  --         --     --              on e12: only pending rows over nothing; stopped
 s08    d0a639d   sign-off     +0.296     0.000       +0.079  --         0      1,675,052       on e12, pending empty: SIGNOFF PASS, 29
 r2     d0a639d   release      +0.296     0.000       +0.079  --         0      1,675,052       --release on e12: SIGNOFF PASS, 30; release 1.0
+e13    f38445f   GDS          0.000      0.000       +0.077  0          0      1,675,020       clean build; skew 0.625 slow, as e12
+s09    f38445f   sign-off     0.000      0.000       +0.077  --         0      1,675,020       make signoff on e13: SIGNOFF PASS, 29
+e14    0015029   ECO          -0.239     -0.418      -0.061  --         --     --              round 2 before repair; 0.51 ns tap slew
+e15    8dbb501   GDS          0.000      0.000       +0.076  0          0      --              150 um tap moves: skew 0.566 slow
+s10    8dbb501   sign-off     0.000      0.000       +0.076  --         --     --              on e15: all but DRC pass; DRC not ended
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -72,4 +77,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "m01 to e08: clock distribution and closure",
 "r03: tests for the mutant survivors of s04",
 "x02 to e09: estimate correlation, ECO and reset trees",
-"e10 to e12: ECO in rounds, late clock leaves and the trim".
+"e10 to e12: ECO in rounds, late clock leaves and the trim",
+"e13 to e15, s09 and s10: clean build and SRAM clock taps on extraction".
