@@ -13,9 +13,7 @@ the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 layout run. The current set comes from layout e15 (stages to routing of
 e13, a build of commit f38445f from an empty build folder; ECO, trim and
 finishing stages of commit 8dbb501) and its sign-off s10 at 8dbb501.
-s10 ended with every check passed but DRC, which had not ended when this was
-written; DRC and LVS of e13, whose stages to routing e15 shares, passed in
-s09.
+s10 ended SIGNOFF PASS (29 checks passed).
 The misses of the project's clock check are listed in section 7.
 
 1. Hand-off views

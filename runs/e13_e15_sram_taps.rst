@@ -110,8 +110,8 @@ hold the SRAM pins behind the earliest flop; beam 0's SRAMs have no tree
 net within that reach that is early enough, so they need a tree net or a
 tap stage of their own built for them, which has not been written.
 
-4. e15: the free-tree search within 150 um (commits 1c60678 and 8dbb501)
-========================================================================
+4. e15 and s10: the free-tree search within 150 um (commits 1c60678 and 8dbb501)
+================================================================================
 
 e15 ran the ECO of 1c60678 on a copy of e13's routed database, as e14 did,
 with the reach of a tap move cut to 150 um. Round 1 moved the same two short
@@ -161,8 +161,8 @@ design, size, bench, placement, structure, antenna, grid, crossings, equiv,
 parasitics, electrical (19 of 19), corners, slack (42 of 42), clocks (16 of
 16), exceptions, constrained, sdc, coverage, gatesim, power, routing, ir
 (VDD 1.44%, VSS 1.25%), mutants, rtl and lvs (26 of 26). Its DRC was still
-running 3,900 s after the start. Until it ends, e15 is not signed off; its
-figures stand as measured above.
+running 3,900 s after the start, when the first version of this record was
+committed. It then ended after 4390 s of DRC, and s10 ended ``SIGNOFF PASS loksa_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
 
 5. What stays open
 ==================

@@ -63,7 +63,7 @@ e13    f38445f   GDS          0.000      0.000       +0.077  0          0      1
 s09    f38445f   sign-off     0.000      0.000       +0.077  --         0      1,675,020       make signoff on e13: SIGNOFF PASS, 29
 e14    0015029   ECO          -0.239     -0.418      -0.061  --         --     --              round 2 before repair; 0.51 ns tap slew
 e15    8dbb501   GDS          0.000      0.000       +0.076  0          0      --              150 um tap moves: skew 0.566 slow
-s10    8dbb501   sign-off     0.000      0.000       +0.076  --         --     --              on e15: all but DRC pass; DRC not ended
+s10    8dbb501   sign-off     0.000      0.000       +0.076  --         0      1,674,635       on e15: SIGNOFF PASS, 29
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

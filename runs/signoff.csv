@@ -2,17 +2,17 @@ name,figure,value
 loksa_chip,bench_beam_msps,4
 loksa_chip,bench_bt_latency_cycles,42
 loksa_chip,bench_cycles,75000
-loksa_chip,cell_area_um2,1.67502e+06
+loksa_chip,cell_area_um2,1.67463e+06
 loksa_chip,core_area_um2,4.48084e+06
 loksa_chip,die_area_um2,8.08015e+06
 loksa_chip,excepted_endpoints,582
 loksa_chip,exceptions,23
-loksa_chip,hold_slack_ns,0.077248
+loksa_chip,hold_slack_ns,0.076444
 loksa_chip,max_delays_ns,8
 loksa_chip,multicycles,3
 loksa_chip,period_ns,8.474
-loksa_chip,power_mw,75.4722
+loksa_chip,power_mw,75.473
 loksa_chip,setup_slack_ns,0
 loksa_chip,synth_cells,78025
 loksa_chip,timed_endpoints,83159
-loksa_chip,wire_length_um,5.55668e+06
+loksa_chip,wire_length_um,5.55558e+06

@@ -25,7 +25,7 @@ command. e15 is the layout of commit 8dbb501: its stages up to routing are
 e13's (no input of them differs between f38445f and 8dbb501, and its run
 folder is a copy of e13's with the same stamps); its ECO ran from the code
 of 1c60678, which 8dbb501 does not change, and its trim and finishing
-stages from 8dbb501's. s10 is e15's sign-off by `signoff run` at 8dbb501. This README is at the commit after 8dbb501, whose flow is
+stages from 8dbb501's. s10 is e15's sign-off by `signoff run` at 8dbb501. This README is at a later commit whose flow is
 8dbb501's. CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4)
 passed at f38445f in 13 min 47 s on this machine; no stage that CI runs has
 changed since.
@@ -43,7 +43,7 @@ the run that made it and its commit.
 | Cells | about 32,000 planned | 78,025 after synthesis (NUM_LANES 2); 86,742 after placement | e13 | f38445f |
 | Setup at slow, 1.08 V, 125 C, 5% OCV | slack >= 0 | met in both modes: core_clk +0.306 ns (e15, scripts/worst_paths.tcl); one lockup latch on spi_clk reads 0.000 ns by time borrowing | s10 | 8dbb501 |
 | Recovery and removal | slack >= 0 | met in both modes at every corner | s10 | 8dbb501 |
-| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.076 ns at fast (finishing stage of e15) | s10 | 8dbb501 |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.076 ns at fast | s10 | 8dbb501 |
 | Clock insertion from the CLK pad | at most 3.5 ns | 2.729 ns slow, 1.859 ns typical, 1.338 ns fast, extracted | e15 | 8dbb501 |
 | Skew over core flops and the nine SRAM clock pins | at most 0.6 ns | 0.566 ns slow, 0.436 ns typical, 0.352 ns fast, extracted, both modes | e15 | 8dbb501 |
 | SRAM clock lead over the mean flop | 0.20 +- 0.05 ns | 0.026 to 0.207 ns slow, extracted (7 of 9 within; beam 0's two at 0.027 and 0.026) | e15 | 8dbb501 |
@@ -52,13 +52,13 @@ the run that made it and its commit.
 | Static IR drop per rail | at most 3% | VDD 1.44%, VSS 1.25% | s10 | 8dbb501 |
 | Slew, capacitance | within the Liberty limits | no pin over, both modes, every corner | s10 | 8dbb501 |
 | Global-route overflow, detailed-route violations | 0, 0 | 0, 0 | e15 | 8dbb501 |
-| DRC and LVS | clean | LVS passes on e15 (s10); DRC of e15 had not ended at this commit; on e13, s09 counted no DRC marker | s10, s09 | 8dbb501, f38445f |
+| DRC and LVS | clean | DRC: no marker counted; LVS passes | s10 | 8dbb501 |
 | Coverage (lines, branches) | 90% | 99.61%, 98.41% (same RTL and bench at both commits) | s09 | f38445f |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | s10 | 8dbb501 |
 
 The core's bounding box is 2116.80 x 2116.80 um (4.481 mm2), and the L, with
 its 703.08 um notch, is 3.987 mm2. Power is 75.5 mW on the workload at
-the typical corner (s09, on e13).
+the typical corner (s10).
 
 ## Status
 
@@ -70,10 +70,7 @@ four-state reset) but the clock check at slow: skew 0.625 ns and beam 0's
 SRAM leads.
 
 s10, `signoff run signoff/loksa_chip.toml -j 8 --record` on e15 at 8dbb501,
-had passed every check but DRC (LVS 26 of 26 items, slack 42 of 42,
-electrical 19 of 19, clocks 16 of 16, IR drop, antenna, routing, bench,
-mutants, equivalence) when this README was committed; its DRC was still
-running after 3,900 s, so e15 is not yet signed off. The project's checks
+ended `SIGNOFF PASS loksa_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, its DRC after 4390 s. e15 is signed off by the sign-off command. The project's checks
 on e15, each run by its make target in e15's folder (backend_checks,
 check_chains, scan_shift, reset-xsim), pass but the func-mode clock check
 at slow, which misses beam 0's two SRAM leads; skew is met there.
