@@ -13,7 +13,11 @@ the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 layout run. The current set comes from layout e15 (stages to routing of
 e13, a build of commit f38445f from an empty build folder; ECO, trim and
 finishing stages of commit 8dbb501) and its sign-off s10 at 8dbb501.
-s10 ended SIGNOFF PASS (29 checks passed).
+s10 ended SIGNOFF PASS (29 checks passed). e16, a build of commit 7db6084
+(the flow of 8dbb501) from a fresh clone with an empty build folder by
+``make signoff``, gave byte for byte the same finished database and DEF,
+and its sign-off s11 (``make signoff SIGNOFF_ARGS=--record``) ended
+SIGNOFF PASS (29 checks passed).
 The misses of the project's clock check are listed in section 7.
 
 1. Hand-off views

@@ -64,10 +64,18 @@ s09    f38445f   sign-off     0.000      0.000       +0.077  --         0      1
 e14    0015029   ECO          -0.239     -0.418      -0.061  --         --     --              round 2 before repair; 0.51 ns tap slew
 e15    8dbb501   GDS          0.000      0.000       +0.076  0          0      --              150 um tap moves: skew 0.566 slow
 s10    8dbb501   sign-off     0.000      0.000       +0.076  --         0      1,674,635       on e15: SIGNOFF PASS, 29
+e16    7db6084   GDS          0.000      0.000       +0.076  0          0      1,674,635       make signoff from a clean clone; = e15
+s11    7db6084   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff on e16: SIGNOFF PASS, 29
+e17    f2392c2   ECO          -0.330     -0.758      -0.012  --         --     --              buffer branch: leads 0.124, 0.019; stopped
+e18    2cf2692   ECO          -0.140     -0.218      +0.031  --         --     --              inverter branches: 0.192, 0.030; stopped
+e19    09d3b23   GDS          0.000      0.000       +0.077  0          0      --              shared branch: 0.174, 0.135; skew 0.652
+e20    85107f0   trim         0.000      0.000       -0.091  --         --     --              late leaves in trim: hold; stopped
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
 uncommitted; a minus sign marks a run on the work that led to the commit.
+The commits of e17 to e20 are on branch sram-branch, which is not merged;
+ECO rows give the second round's extracted figures before its repair.
 
 The records are titled by run: "r01: first synthesis and the lane count",
 "r02: testbench and mutants", "p01 to p03: placement timing" and
@@ -78,4 +86,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "r03: tests for the mutant survivors of s04",
 "x02 to e09: estimate correlation, ECO and reset trees",
 "e10 to e12: ECO in rounds, late clock leaves and the trim",
-"e13 to e15, s09 and s10: clean build and SRAM clock taps on extraction".
+"e13 to e15, s09 and s10: clean build and SRAM clock taps on extraction",
+"e16 to e20 and s11: clean sign-off build and SRAM clock branches".
