@@ -158,10 +158,15 @@ C1    The skew window of 7.2 is exactly 0.60 ns,      high      The estimate tak
                                                                 reads 0.566 ns at slow, in both modes.
 C2    The ECO's tap trim moves an SRAM's arrival      high      Partly. After the route, a tap off its aim      Clock checks of e13, e14
       by only -0.09 to +0.06 ns over buf_1 to                   moves to another free-tree net within 150 um    and e15, slow, extracted
-      buf_16, while e05's leads moved by up to                  (7.1); two such moves in e15 land within
+      buf_16, while e05's leads moved by up to                  (7.1); two such moves in e15 land within        e16 to e19
       0.43 ns from estimate to extraction.                      0.015 ns. Beam 0's two SRAMs have no net
                                                                 that near which is early enough (e13, e14)
-                                                                and lead by 0.027 ns in e15: open.
+                                                                and lead by 0.027 ns in e15 and e16: open.
+                                                                A branch of two inverters from an earlier
+                                                                net round the stack (e17 to e19, branch
+                                                                sram-branch) led them by 0.174 and 0.135 ns
+                                                                in e19, whose skew then missed (0.652 ns);
+                                                                not merged.
 C3    A buf_1 tap gave SRAM clock pins up to          medium    The trim tries buf_4 and stronger only.         f7f1d8f; sign-off clocks
       0.218 ns of slew at typical (t07), over the                                                               item of e07
       150 ps limit.
