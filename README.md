@@ -27,7 +27,7 @@ by `make signoff SIGNOFF_ARGS=--record` in the same folder, which found
 every stage up to date. The package map, the SRAM clock table and the
 integration notes name e15, which is the same layout. This README is at a
 later commit whose flow is 7db6084's. CI (`.ci/run` in a fresh clone, empty
-HOME, NUM_THREADS=4) passed at f38445f in 13 min 47 s on this machine; no
+HOME, NUM_THREADS=4) passed at e915765 in 10 min 46 s on this machine; no
 stage that CI runs has changed since.
 
 ## Targets
