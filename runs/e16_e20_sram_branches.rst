@@ -145,7 +145,9 @@ all in the north-west arm (beam 0's and beam 1's). Its repairs followed
 timing that the branch had changed, so they may have touched other nets
 than e15's in the south-east arm, and the router moves neighbouring wires
 of the nets it routes again; which change moved this net was not traced.
-e19 was not signed off.
+e19 was not signed off. (Correction, from the record of e21: the
+wires of clknet_5_10 of est_clk already differed from e16's after e19's
+first round, in eco_1.odb, so the first round's routing moved it.)
 
 6. e20: late leaves moved again in the trim stage (commit 85107f0, stopped)
 ===========================================================================

@@ -70,11 +70,13 @@ e17    f2392c2   ECO          -0.330     -0.758      -0.012  --         --     -
 e18    2cf2692   ECO          -0.140     -0.218      +0.031  --         --     --              inverter branches: 0.192, 0.030; stopped
 e19    09d3b23   GDS          0.000      0.000       +0.077  0          0      --              shared branch: 0.174, 0.135; skew 0.652
 e20    85107f0   trim         0.000      0.000       -0.091  --         --     --              late leaves in trim: hold; stopped
+e21    34a2660   ECO          --         --          --      --         --     --              fixed clock wires: Metal2 shorts; stopped
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
 uncommitted; a minus sign marks a run on the work that led to the commit.
-The commits of e17 to e20 are on branch sram-branch, which is not merged;
+The commits of e17 to e20 are on branch sram-branch and e21's on branch
+sram-fixed, neither merged; e21 stopped before any extraction;
 ECO rows give the second round's extracted figures before its repair.
 
 The records are titled by run: "r01: first synthesis and the lane count",
@@ -87,4 +89,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "x02 to e09: estimate correlation, ECO and reset trees",
 "e10 to e12: ECO in rounds, late clock leaves and the trim",
 "e13 to e15, s09 and s10: clean build and SRAM clock taps on extraction",
-"e16 to e20 and s11: clean sign-off build and SRAM clock branches".
+"e16 to e20 and s11: clean sign-off build and SRAM clock branches",
+"e21: ECO routing with the unchanged clock wires held fixed".

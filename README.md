@@ -105,9 +105,14 @@ Open:
   tree net round the SRAM stack (e17 to e19, on branch sram-branch). In
   e19 beam 0's histogram SRAM leads by 0.174 ns and its power SRAM, whose
   tap joins the same branch, by 0.135 ns; but e19 misses the skew limit
-  (0.652 ns at slow), because the ECO's second round moved clock wires of
-  the estimator's gated tree in the south-east arm (up to 0.109 ns later at
-  23 flops). e19 is not signed off and the branch is not merged.
+  (0.652 ns at slow), because the ECO's first round rerouted a clock net of
+  the estimator's gated tree in the south-east arm whose pins it had not
+  changed (up to 0.109 ns later at 23 flops). e19 is not signed off and the
+  branch is not merged. e21 (branch sram-fixed, not merged) held every
+  unchanged clock net's wires fixed during the ECO's routing; its first
+  round stopped on two Metal2 shorts between a fixed leaf net and a new net,
+  which neither releasing that net nor rerouting it cleared (runs record
+  e21). No layout after e16 has been signed off.
 - Detailed routing started at -0.462 ns after global-route repair (the route
   stage of e09, e13 and e16), not within the 0.1 ns that the flow aims for;
   the ECO's rounds closed the rest.
