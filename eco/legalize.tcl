@@ -3,16 +3,21 @@
 # ============================================================================
 
 # Fill is taken out only beside the given cells and put back once they are
-# legal. Each cell gets a run of adjacent fill cells, in a row within
-# 600 um of it, at least as wide as itself plus 2 um, taken from the run's
-# end nearest to it. Every other placed cell is locked meanwhile, so that
-# only the given cells move. Returns the counts of fill cells taken out and
-# put back.
+# legal. Each cell, in the order given, gets the part of a run of adjacent
+# fill cells nearest to it, in a row within 600 um, at least as wide as
+# itself and on the site grid. Every other placed cell is locked meanwhile,
+# so that only the given cells move. Returns the counts of fill cells taken
+# out and put back.
 proc legalize_among_locked {cells fill_cells} {
+  set removed [claim_fill_runs $cells $fill_cells]
+  return [list $removed [legalize_claimed $cells $fill_cells]]
+}
+
+# Takes out the fill for each cell and puts the cell on it; returns the
+# count of fill cells taken out
+proc claim_fill_runs {cells fill_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set names [dict create]
-  foreach inst $cells { dict set names [$inst getName] 1 }
 
   # Runs of adjacent fill cells in each row
   set by_row [dict create]
@@ -36,12 +41,12 @@ proc legalize_among_locked {cells fill_cells} {
 
   set removed 0
   set reach [expr {600 * $dbu}]
-  set margin [expr {2 * $dbu}]
+  set site [[lindex [$block getRows] 0] getSpacing]
   foreach inst $cells {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [$box xMin]
     set y [$box yMin]
-    set width [expr {[$box getDX] + $margin}]
+    set width [$box getDX]
     set best ""
     set index 0
     foreach entry $runs {
@@ -49,7 +54,8 @@ proc legalize_among_locked {cells fill_cells} {
       set start [lindex $run 0 0]
       set end [lindex $run end 1]
       if {$end - $start >= $width && abs($row - $y) <= $reach} {
-        set near [expr {max($start, min($x, $end - $width))}]
+        set near [expr {$start + $site * int(round((min(max($x, $start), $end - $width) - $start) / double($site)))}]
+        if {$near + $width > $end} { incr near -$site }
         set distance [expr {abs($near - $x) + abs($row - $y)}]
         if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} { set best [list $index $distance $near] }
       }
@@ -75,9 +81,19 @@ proc legalize_among_locked {cells fill_cells} {
     foreach part [list $kept_left $kept_right] {
       if {[llength $part]} { lappend runs [list $row $part] }
     }
-    $inst setLocation [expr {$near + $margin / 2}] $row
+    $inst setLocation $near $row
+    $inst setPlacementStatus PLACED
   }
+  return $removed
+}
 
+# Detailed placement of cells that have claimed fill runs, with every other
+# placed cell locked, and the fill put back; returns the count of fill
+# cells put back
+proc legalize_claimed {cells fill_cells} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst $cells { dict set names [$inst getName] 1 }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $names [$inst getName]]} continue
@@ -92,7 +108,7 @@ proc legalize_among_locked {cells fill_cells} {
   set after [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]]
   check_placement -verbose
   global_connect
-  return [list $removed [expr {$after - $before}]]
+  return [expr {$after - $before}]
 }
 
 # Antenna repair of the ECO's routes. A diode goes beside each gate pin

@@ -51,8 +51,11 @@ global_route -start_incremental
 # Places
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed pins on its nets, over a
-# few passes so that cells joined only to new cells follow them
+# A cell's aim is the mean of the placed pins on its nets. The new flops
+# need runs of free sites 16.8 um wide, which are rare among the start's
+# cells, so they are made legal first; the other new cells then aim at the
+# flops' legal places and are made legal after them. Several passes let
+# cells joined only to new cells follow them.
 proc pin_mean {inst placed} {
   set sum_x 0
   set sum_y 0
@@ -73,30 +76,255 @@ proc pin_mean {inst placed} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+proc aim_cells {cells placed} {
+  foreach inst $cells { dict unset placed [$inst getName] }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $cells {
+      set place [pin_mean $inst $placed]
+      if {$place eq ""} continue
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+  foreach inst $cells {
+    if {![dict exists $placed [$inst getName]]} { error "[$inst getName] has no placed neighbour" }
+  }
+}
+
 set placed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER FIXED}} { dict set placed [$inst getName] 1 }
 }
-foreach inst $added { dict unset placed [$inst getName] }
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $added {
-    set place [pin_mean $inst $placed]
-    if {$place eq ""} continue
-    $inst setLocation {*}$place
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+set logic [lmap inst $added { expr {$inst in $new_flops ? [continue] : $inst} }]
+set targets [dict create]
+set fill_removed 0
+set fill_added 0
+proc claim_group {cells} {
+  foreach inst $cells { dict set ::targets [$inst getName] [$inst getLocation] }
+  incr ::fill_removed [claim_fill_runs $cells $::fill_cells]
+}
+
+aim_cells $added $placed
+claim_group $new_flops
+foreach inst $new_flops { dict set placed [$inst getName] 1 }
+aim_cells $logic $placed
+claim_group $logic
+incr fill_added [legalize_claimed $added $fill_cells]
+puts "ECO: [llength $new_flops] flops and [llength $logic] other cells made legal"
+
+# ----------------------------------------------------------------------------
+# Buffer trees
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
   }
+  return ""
 }
-foreach inst $added {
-  if {[$inst getPlacementStatus] ne "PLACED"} { error "[$inst getName] has no placed neighbour" }
+
+proc net_loads {net} {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# The nets of the buffer tree that holds a net, each with its depth below
+# the tree's root net
+proc buffer_tree {net} {
+  set root $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $root]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [dict create]
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry member depth
+    dict set nets $member $depth
+    foreach term [$member getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || [[$term getMTerm] getName] ne "A"} continue
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} { lappend queue [list $below [expr {$depth + 1}]] }
+    }
+  }
+  return $nets
+}
+
+# Hangs a pin of each new flop on the nearest net of the tree that it is on
+# now, at the same depth, with room under the fanout limit of 8, if that
+# net's driver is within $reach um. The others get new buffers, up to
+# eight pins to a buffer (see below). Returns the new buffers; their places
+# are the mean of their pins.
+proc hang_on_tree {flops mterm reach prefix report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trees [dict create]
+  set pins {}
+  foreach flop $flops {
+    set term [$flop findITerm $mterm]
+    set net [$term getNet]
+    if {$net eq "NULL"} { error "$prefix: [$flop getName]/$mterm is not connected" }
+    set key [$net getName]
+    if {![dict exists $trees $key]} { dict set trees $key [list [buffer_tree $net] [dict get [buffer_tree $net] $net]] }
+    lappend pins [list $flop $term $key]
+  }
+  foreach entry $pins { [lindex $entry 1] disconnect }
+  set far {}
+  foreach entry $pins {
+    lassign $entry flop term key
+    lassign [dict get $trees $key] tree level
+    lassign [$term getAvgXY] -> x y
+    set best ""
+    set nearest ""
+    dict for {net depth} $tree {
+      set driver [net_driver $net]
+      if {$depth != $level || $driver eq ""} continue
+      lassign [$driver getAvgXY] -> driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $net $distance] }
+      if {[net_loads $net] >= 8} continue
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    if {$best ne "" && [lindex $best 1] <= $reach * $dbu} {
+      $term connect [lindex $best 0]
+      puts $report [format "%-52s %-8s %-40s %8.1f %6d" [$flop getName] $mterm [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}] [net_loads [lindex $best 0]]]
+    } elseif {$nearest ne ""} {
+      lappend far [list $term $key [lindex $nearest 0]]
+    } else {
+      error "$prefix: no net at depth $level in the tree of $key"
+    }
+  }
+  # Far pins are grouped by place: each group takes up to seven more far
+  # pins within 2 x reach of its first, nearest first. A group's buffer has
+  # the master of the full net nearest to the group's first pin and hangs on
+  # the net one level up nearest to the group with room, or higher up
+  # where that level is full.
+  set buffers {}
+  set left [lsort -command {apply {{a b} {
+    lassign [[lindex $a 0] getAvgXY] -> ax ay
+    lassign [[lindex $b 0] getAvgXY] -> bx by
+    expr {$ax != $bx ? $ax - $bx : $ay - $by}
+  }}} $far]
+  while {[llength $left]} {
+    set left [lassign $left first]
+    lassign $first term key leaf
+    lassign [$term getAvgXY] -> x y
+    set others {}
+    foreach entry $left {
+      if {[lindex $entry 1] ne $key} continue
+      lassign [[lindex $entry 0] getAvgXY] -> other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= 2 * $reach * $dbu} { lappend others [list $distance $entry] }
+    }
+    set group [list $term]
+    foreach pair [lrange [lsort -real -index 0 $others] 0 6] {
+      set entry [lindex $pair 1]
+      lappend group [lindex $entry 0]
+      set left [lsearch -all -inline -not -exact $left $entry]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      lassign [$member getAvgXY] -> member_x member_y
+      incr sum_x $member_x
+      incr sum_y $member_y
+    }
+    set center_x [expr {$sum_x / [llength $group]}]
+    set center_y [expr {$sum_y / [llength $group]}]
+    set driver [[net_driver $leaf] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { error "$prefix: [$leaf getName] is full and its driver [$driver getName] is no buffer" }
+    lassign [dict get $trees $key] tree level
+    set parent ""
+    for {set up [expr {$level - 1}]} {$up >= 0 && $parent eq ""} {incr up -1} {
+      set best ""
+      dict for {net depth} $tree {
+        if {$depth != $up || [net_loads $net] >= 8} continue
+        set source [net_driver $net]
+        if {$source eq ""} {
+          set distance 0
+        } else {
+          lassign [$source getAvgXY] -> source_x source_y
+          set distance [expr {abs($source_x - $center_x) + abs($source_y - $center_y)}]
+        }
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+      }
+      if {$best ne ""} { set parent [lindex $best 0] }
+    }
+    if {$parent eq ""} { error "$prefix: no net above [$leaf getName] has room for a buffer" }
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType [$leaf getSigType]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    foreach member $group {
+      $member connect $net
+      lassign [$member getAvgXY] -> member_x member_y
+      puts $report [format "%-52s %-8s %-40s %8.1f %6d" [[$member getInst] getName] $mterm [$net getName] \
+        [expr {(abs($member_x - $center_x) + abs($member_y - $center_y)) / double($dbu)}] [llength $group]]
+    }
+    puts "$prefix: ${prefix}_$index ([[$driver getMaster] getName]) on [$parent getName] (depth [dict get $tree $parent]), beside [$leaf getName], for [llength $group] pins"
+  }
+  return $buffers
 }
 
 # ----------------------------------------------------------------------------
-# Clock
+# Clock, reset and scan enable
 # ----------------------------------------------------------------------------
 
-# Walks up from a net through buffers and inverters to the net that a clock
-# gate, multiplexer or pad drives; returns that driver and the inversions
+# Each new flop takes the clock of the register named for it in the patch
+# (clocks.txt): it goes on the nearest leaf net of that register's tree with
+# room under the fanout limit of 8, if its driver is within 60 um, or on a
+# new leaf buffer beside the nearest leaf, so that it sees a leaf's arrival.
+# The reset and scan enable that the patch took from a sibling register go
+# the same way onto their own trees, within 100 um. Every hookup is made at
+# the flops' legal places.
+set channel [open $build/patch/clocks.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  set flop [$block findInst [lindex $fields 0]]
+  set peer [$block findInst [lindex $fields 3]]
+  if {$flop eq "NULL" || $peer eq "NULL"} { error "clock of [lindex $fields 0]: [lindex $fields 0] or [lindex $fields 3] missing" }
+  [$flop findITerm CLK] connect [[$peer findITerm CLK] getNet]
+}
+close $channel
+
+set tree_report [open $reports/eco_clock_leaves.txt w]
+puts $tree_report [format "%-52s %-8s %-40s %8s %6s" flop pin net dist_um loads]
+set tree_buffers {}
+lappend tree_buffers {*}[hang_on_tree $new_flops CLK 60 eco_clk_leaf $tree_report]
+lappend tree_buffers {*}[hang_on_tree $new_flops RESET_B 100 eco_reset_buf $tree_report]
+lappend tree_buffers {*}[hang_on_tree $new_flops SCE 100 eco_se_buf $tree_report]
+close $tree_report
+if {[llength $tree_buffers]} {
+  claim_group $tree_buffers
+  incr fill_added [legalize_claimed $tree_buffers $fill_cells]
+  lappend added {*}$tree_buffers
+}
+puts "ECO: [llength $tree_buffers] new clock, reset and scan-enable buffers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A new flop joins a chain ahead of that chain's nearest flop of the same
+# shift clock and edge, so that no lockup latch is needed. Only chains at
+# most two flops longer than the shortest take new flops, so that the chains
+# end within three flops of each other. The chain order of the start is
+# written again with the new flops.
 proc clock_root {net} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -118,110 +346,6 @@ proc clock_root {net} {
   error "clock net [$net getName] is deeper than 64 cells"
 }
 
-# Clock nets that reach flop clock pins, with their sinks, by root
-set leaf_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sinks 0
-  set loads 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    incr loads
-    if {[[$term getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} { incr sinks }
-  }
-  if {!$sinks} continue
-  dict lappend leaf_nets [clock_root $net] [list $net $loads]
-}
-
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return $term }
-  }
-  return ""
-}
-
-proc net_loads {net} { return [expr {[llength [$net getITerms]] - 1}] }
-
-# Each new flop takes the clock of a register on its clock net in the
-# patched netlist: the nearest leaf net of that register's tree with room
-# under the fanout limit of 8, if its driver is within 60 um. Flops further
-# away get a new leaf buffer of the nearest leaf's master, on that leaf's
-# parent net, at their centroid, so that they see a leaf's arrival.
-set leaf_reach [expr {60 * $dbu}]
-set channel [open $build/patch/clocks.txt]
-set far [dict create]
-set clock_report [open $reports/eco_clock_leaves.txt w]
-puts $clock_report [format "%-52s %-40s %8s %6s" flop leaf_net dist_um loads]
-foreach line [split [read $channel] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set fields [split $line \t]
-  set flop_name [lindex $fields 0]
-  set peer_name [lindex $fields 3]
-  set flop [$block findInst $flop_name]
-  set peer [$block findInst $peer_name]
-  if {$flop eq "NULL" || $peer eq "NULL"} { error "clock of $flop_name: $flop_name or $peer_name missing" }
-  set root [clock_root [[$peer findITerm CLK] getNet]]
-  lassign [$flop getLocation] x y
-  set best ""
-  set nearest ""
-  foreach entry [dict get $leaf_nets $root] {
-    set net [lindex $entry 0]
-    lassign [[net_driver $net] getAvgXY] -> driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $net $distance] }
-    if {[net_loads $net] >= 8} continue
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
-  }
-  if {$best eq "" || [lindex $best 1] > $leaf_reach} {
-    dict lappend far [lindex $nearest 0] $flop
-    continue
-  }
-  lassign $best net distance
-  [$flop findITerm CLK] connect $net
-  puts $clock_report [format "%-52s %-40s %8.1f %6d" $flop_name [$net getName] [expr {$distance / double($dbu)}] [net_loads $net]]
-}
-close $channel
-
-set leaf_index 0
-dict for {leaf flops} $far {
-  set driver [[net_driver $leaf] getInst]
-  set parent [[$driver findITerm A] getNet]
-  for {set first 0} {$first < [llength $flops]} {incr first 8} {
-    if {[net_loads $parent] >= 8} { error "clock: the parent [$parent getName] of leaf [$leaf getName] has no room for a leaf buffer" }
-    set group [lrange $flops $first [expr {$first + 7}]]
-    set sum_x 0
-    set sum_y 0
-    foreach flop $group {
-      lassign [$flop getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block [$driver getMaster] eco_clk_leaf_$leaf_index]
-    set net [odb::dbNet_create $block eco_clk_leaf_net_$leaf_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    foreach flop $group {
-      [$flop findITerm CLK] connect $net
-      lassign [$flop getLocation] x y
-      puts $clock_report [format "%-52s %-40s %8.1f %6d" [$flop getName] [$net getName] \
-        [expr {(abs($x - $sum_x / [llength $group]) + abs($y - $sum_y / [llength $group])) / double($dbu)}] [llength $group]]
-    }
-    puts "clock: eco_clk_leaf_$leaf_index ([[$driver getMaster] getName]) on [$parent getName], beside leaf [$leaf getName], for [llength $group] flops"
-    incr leaf_index
-  }
-}
-close $clock_report
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-# A new flop joins the chain ahead of the nearest scan flop of its own
-# clock tree, and the chain order of the start is written again with it
 set channel [open $::env(ECO_START_REPORTS)/scan_chain_order.txt]
 set order {}
 set chain_of [dict create]
@@ -256,27 +380,25 @@ foreach entry $order {
   dict lappend domain_flops [shift_domain $inst] $inst
 }
 
-# Each new flop goes to the shortest chain, ahead of that chain's nearest
-# flop of the same shift clock and edge, so that no lockup latch is needed
 foreach flop $new_flops {
   set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
   lassign [$flop getLocation] x y
   set best ""
   foreach inst [dict get $domain_flops [shift_domain $flop]] {
-    if {[dict get $chain_length [dict get $chain_of [$inst getName]]] != $shortest} continue
+    if {[dict get $chain_length [dict get $chain_of [$inst getName]]] > $shortest + 2} continue
     lassign [$inst getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
   }
-  if {$best eq ""} { error "scan: no flop of the shortest chain shifts on the clock of [$flop getName]" }
+  if {$best eq ""} { error "scan: no flop of a short chain shifts on the clock of [$flop getName]" }
   set next [lindex $best 0]
   [$flop findITerm SCD] connect [[$next findITerm SCD] getNet]
-  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
   set chain [dict get $chain_of [$next getName]]
   dict set chain_of [$flop getName] $chain
   dict incr chain_length $chain
+  dict lappend domain_flops [shift_domain $flop] $flop
   set index [lsearch -exact $order "$chain [$next getName]"]
   set order [linsert $order $index "$chain [$flop getName]"]
   puts [format "scan: %s joins chain %d ahead of %s, %.1f um" [$flop getName] $chain [$next getName] \
@@ -306,14 +428,7 @@ foreach line $lines {
 }
 close $channel
 
-# ----------------------------------------------------------------------------
-# Legal places
-# ----------------------------------------------------------------------------
-
-set targets [dict create]
-foreach inst $added { dict set targets [$inst getName] [$inst getLocation] }
-lassign [legalize_among_locked $added $fill_cells] removed_fill added_fill
-puts "ECO: $removed_fill fill cells taken out around the new cells, $added_fill put back"
+puts "ECO: $fill_removed fill cells taken out around the new cells, $fill_added put back"
 
 set channel [open $reports/eco_placed.txt w]
 puts $channel [format "%-52s %-20s %10s %10s %10s" cell master x_um y_um moved_um]

@@ -46,29 +46,131 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 global_route -start_incremental
 
 # The start met every check, so the repairs act only where the new cells
-# and wires broke one. Every repair keeps each cell's footprint, so that a
-# start cell is never made wider and never moves. Repair buffers are buf_4
-# and larger. The hold margin stays below the start's worst hold slack at
-# the fast corner (+0.076 ns), so that no endpoint of the start gets a
-# buffer. Buffer removal is off: a removed start buffer would leave the
-# start's placement.
+# and wires broke one. Every repair keeps each cell's footprint (in this
+# library the footprint names the function, so sizing can make a cell
+# wider; see settle_resized). Repair buffers are buf_4 and larger. The hold
+# margin stays below the start's worst hold slack at the fast corner
+# (+0.076 ns), so that no endpoint of the start gets a buffer. Buffer
+# removal is off: a removed start buffer would leave the start's placement.
+
+# A slew miss that repair_design leaves, such as a start net whose slow
+# input ramp sets its output ramp, gets its driver one size up within the
+# driver's footprint. Pads and SRAMs are left alone.
+proc upsize_slew_drivers {report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (\w+)} $line -> section]} continue
+    if {$section ne "slew" || ![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s} $line -> name]} { error "slew: unparsed line '$line' in $report" }
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    if {$term eq "NULL" || $term eq ""} continue
+    set net [$term getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} continue
+      set candidate [$db findMaster ${base}_$bigger]
+      if {$candidate eq "NULL"} continue
+      $driver swapMaster $candidate
+      puts "slew: $name, driver [$driver getName] $master to ${base}_$bigger"
+      incr count
+      break
+    }
+  }
+  return $count
+}
+
+# A start cell that the repair sized stays where it is: fill under its new
+# outline is taken out, and where a start cell stands there it goes back to
+# its former master and is held for the rest of the round. New cells are
+# made legal afterwards and are not counted. Returns the cells given back
+# their master.
+proc settle_resized {masters fill_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend boxes [list $inst [$inst getBBox]]
+    }
+  }
+  if {![llength $boxes]} { return {} }
+  set overlaps [dict create]
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "NONE"} continue
+    set other_box [$other getBBox]
+    foreach entry $boxes {
+      lassign $entry inst box
+      if {$other eq $inst} continue
+      if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+      if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+      dict lappend overlaps $inst $other
+    }
+  }
+  set reverted {}
+  dict for {inst others} $overlaps {
+    set blocked 0
+    foreach other $others {
+      if {[[$other getMaster] getName] ni $fill_cells && [dict exists $masters [$other getName]]} { set blocked 1 }
+    }
+    if {$blocked} {
+      $inst swapMaster [$db findMaster [dict get $masters [$inst getName]]]
+      $inst setDoNotTouch 1
+      lappend reverted $inst
+      continue
+    }
+    foreach other $others {
+      if {[[$other getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $other
+        incr ::cleared
+      }
+    }
+  }
+  return $reverted
+}
+
+set cleared 0
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -match_cell_footprint
+set upsized [upsize_slew_drivers $reports/eco_slew_left_$round.txt]
 unset_dont_use {sg13g2_dlygate*}
-report_slack "ECO round $round, after electrical repair"
+report_slack "ECO round $round, after electrical repair ($upsized drivers sized up for slew)"
 repair_timing -setup -match_cell_footprint -skip_buffer_removal -repair_tns 100 -max_passes 10 -verbose
 report_slack "ECO round $round, after setup repair"
+
+# Where a sized start cell had no room, the setup repair runs once more
+# with it held at its former master
+set reverted [settle_resized $masters $fill_cells]
+if {[llength $reverted]} {
+  report_slack "ECO round $round, [llength $reverted] sized start cells given back their master"
+  repair_timing -setup -match_cell_footprint -skip_buffer_removal -repair_tns 100 -max_passes 10 -verbose
+  report_slack "ECO round $round, after setup repair with them held"
+  lappend reverted {*}[settle_resized $masters $fill_cells]
+}
 if {1e9 * [sta::worst_slack_cmd min] < 0.04} { repair_timing -hold -match_cell_footprint -hold_margin 0.04 -verbose }
+lappend reverted {*}[settle_resized $masters $fill_cells]
+foreach inst $reverted { $inst setDoNotTouch 0 }
 report_slack "ECO round $round, after hold repair"
 
 # ----------------------------------------------------------------------------
 # Legal places and routes
 # ----------------------------------------------------------------------------
 
-# New cells are the only ones to move. A start cell that the repair sized
-# stays where it is: fill under its new outline is taken out, and where
-# another cell stands there it goes back to its former master.
-set db [ord::get_db]
+# New cells are the only ones to move; sized start cells stay where they
+# are (settle_resized).
 set moved {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -79,37 +181,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-set reverted 0
-set cleared 0
-if {[llength $resized]} {
-  set boxes [lmap inst $resized { list $inst [$inst getBBox] }]
-  set doomed {}
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "NONE"} continue
-    set other_box [$other getBBox]
-    foreach entry $boxes {
-      lassign $entry inst box
-      if {$other eq $inst} continue
-      if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
-      if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-      lappend doomed [list $inst $other]
-    }
-  }
-  set gone [dict create]
-  foreach pair $doomed {
-    lassign $pair inst other
-    if {[dict exists $gone $other]} continue
-    if {[[$other getMaster] getName] in $fill_cells} {
-      dict set gone $other 1
-      odb::dbInst_destroy $other
-      incr cleared
-    } elseif {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-      $inst swapMaster [$db findMaster [dict get $masters [$inst getName]]]
-      incr reverted
-    }
-  }
-}
-puts "ECO round $round: [llength $resized] start cells sized in place, $reverted of them back to their master, $cleared fill cells under them taken out"
+puts "ECO round $round: [llength $resized] start cells sized in place, [llength $reverted] given back their master, $cleared fill cells under them taken out"
 lassign [legalize_among_locked $moved $fill_cells] removed_fill added_fill
 puts "ECO round $round: [llength $moved] new cells, $removed_fill fill cells taken out around them, $added_fill put back"
 
