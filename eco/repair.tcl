@@ -142,6 +142,46 @@ proc settle_resized {masters fill_cells} {
   return $reverted
 }
 
+# An SRAM input whose ramp comes within 3% of the SRAM's limit gets a buf_4
+# in front of the pin. Sizing the driver does not serve where the driver's
+# own input ramp, from a long start net, sets its output ramp (v04: power_ram
+# of beam 3, A_MEN at 0.5954 ns after finishing, against 0.5952). The SRAM
+# views give every input a max_transition of 0.5952 ns. Clock pins and tied
+# pins are left alone. Returns the count of buffers.
+proc buffer_sram_inputs {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set threshold [expr {0.97 * 0.5952}]
+  set channel [open $report w]
+  puts $channel [format "%-56s %8s" pin slew_ns]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+      set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+      if {[llength $pin] != 1} { error "slew: no single timing pin for [$inst getName]/[[$term getMTerm] getName]" }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew < $threshold} continue
+      while {[$block findInst eco_slew_buf_$count] ne "NULL"} { incr count }
+      lassign [$term getAvgXY] -> x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count
+      puts $channel [format "%-56s %8.4f" [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
 set cleared 0
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -match_cell_footprint
@@ -164,6 +204,8 @@ if {1e9 * [sta::worst_slack_cmd min] < 0.04} { repair_timing -hold -match_cell_f
 lappend reverted {*}[settle_resized $masters $fill_cells]
 foreach inst $reverted { $inst setDoNotTouch 0 }
 report_slack "ECO round $round, after hold repair"
+set sram_buffers [buffer_sram_inputs $reports/eco_sram_slew_$round.txt]
+report_slack "ECO round $round, after $sram_buffers buffers at SRAM inputs"
 
 # ----------------------------------------------------------------------------
 # Legal places and routes

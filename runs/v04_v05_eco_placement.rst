@@ -1,0 +1,142 @@
+..
+   ===========================================================================
+   v04_v05_eco_placement.rst        ECO revision 1: placement at legal places
+   ===========================================================================
+
+===========================================================================
+v04 and v05: ECO revision 1 placed at legal places, and its sign-off
+===========================================================================
+
+1. What v02 showed, and what changed
+====================================
+
+v02 (runs record v01 and v02) missed setup at slow by 0.542 ns on the
+result SRAM's data inputs and failed the sign-off's clocks and electrical
+checks. Reading v02's final database:
+
+- The worst path ran from res_din[13] through the screen's compare (eleven
+  cells of the ECO) to A_DIN[48]. The compare's cells stood from
+  (712, 616) to (876, 801) um, up to 170 um apart, because each cell aimed
+  at the mean of its pins with the new flops at their aims, and the new
+  flops then went up to 451 um away from their aims (tail_err_max of the
+  transform went to x = 400 um). Each stage of the compare took 0.5 to
+  0.75 ns on long wires; the first took 1.36 ns.
+- Each new cell took a whole run of fill at least its width plus 2 um.
+  Around the transform and the register file, runs of 39 sites (a
+  sg13g2_sdfrbpq_1 of 35 sites plus 2 um) are rare; of some 18,000 fill
+  runs between x = 600 and 1500 um and y = 500 and 1500 um, about 160 are
+  that long.
+- The clock leaf buffers stood at the mean of their flops' aims, and the
+  flops were then moved up to 451 um: clock slew 217 ps at typical.
+- The scan hook-up joined each new flop to the shortest chain only: one
+  start flop's Q (hist_ram[1] dout[38]) then drove a scan input 945 um
+  away (331.9 fF).
+- The new flops' reset and scan-enable pins joined their siblings' nets,
+  which were full: 19 fanout misses in the shift mode.
+- Round 2's setup repair sized a start cell that had no room; it went back
+  to its master after the repair, which undid the repair.
+
+The ECO scripts of 91fc510 and of this record's commit change that
+(eco/place.tcl, eco/legalize.tcl, eco/repair.tcl):
+
+- The new flops take fill runs first, each the part of a run nearest to its
+  aim that is as wide as the cell, on the site grid (no 2 um margin). The
+  other new cells then aim at the flops' legal places and take their runs.
+  One detailed placement with every other cell locked follows.
+- Clock, reset and scan-enable pins are hung at the legal places: on the
+  nearest net of the pin's buffer tree at the same depth with room under
+  the fanout limit of 8, within 60 um (clock) or 100 um (reset and scan
+  enable), else on a new buffer, up to eight pins each, grouped by place,
+  on the nearest net one level up with room.
+- A new flop joins the chain of its nearest flop with the same shift clock
+  and edge among chains at most two flops longer than the shortest.
+- Repair: a slew miss left after repair_design gets its driver sized up;
+  a start cell that the setup repair sized and that has no room goes back
+  and is held, and the setup repair runs once more; SRAM inputs whose ramp
+  comes within 3% of the SRAM's limit (0.5952 ns) get a buf_4 in front of
+  the pin.
+
+2. v04: `make eco_flow` with the scripts of 91fc510
+===================================================
+
+v04 ran on e22's finished database (build/flow/final.odb), eight threads.
+Synthesis, the functional patch and its proof were unchanged from v02 and
+not run again (their stamps).
+
+==========================================  ====================================================
+Step                                        v04
+==========================================  ====================================================
+Placement                                   674 cells of the patch and 22 tree buffers; moved
+                                            from their aims: 268 under 10 um, 276 under 50 um,
+                                            98 under 150 um, 54 up to 437 um (all flops); flops
+                                            194 um on average, other cells 22 um (at most 98)
+Clock, reset, scan enable                   of 76 pins each: 45 clock pins on 18 new leaf
+                                            buffers (sg13g2_buf_4), 10 reset pins on 2 and 10
+                                            scan-enable pins on 2 new buffers, the rest on start
+                                            nets with room; farthest pin 99.5 um from its driver
+Scan                                        shift lengths 2944, 2944, 2943, 2942; a new flop's
+                                            join 12.4 um from its next flop at the median, 489 um
+                                            at most
+Route of 1,192 changed nets                 5,299 violations in the first iteration, 0 in the
+                                            fifth; 11 antenna diodes in one round
+Round 1, extracted before repair            setup -2.136 ns slow (TNS -29.8), hold -0.244 slow,
+                                            -0.153 fast
+Round 1, after repair                       setup met, hold +0.058 fast; 167 new cells, 1 start
+                                            cell sized in place, 302 nets routed again
+Round 2, extracted before repair            setup met, hold +0.024 fast
+Round 2, after repair                       hold +0.063 fast; 3 new cells, 6 nets routed again
+Finished, extracted                         setup met at slow (worst core_clk +0.235 ns, on a
+                                            path of the start), hold +0.195 slow, +0.063 fast
+==========================================  ====================================================
+
+The worst path into the result SRAM's data inputs at slow, before round
+1's repair, went through the same compare cells, now between (706, 605)
+and (804, 745) um; the placement-only estimate of the patched database was
+-1.509 ns, with the screen's 60-load net still unbuffered. The project's
+clock check at slow on v04's finished database: insertion 2.729 ns, skew
+0.559 ns, result SRAM setup slack +1.186 ns, beam 0's leads 0.025 and
+0.025 ns (listed).
+
+The ECO's sign-off on v04 (`make signoff NUM_THREADS=6`, whose loksa_chip
+level was stopped to free the cores once v04's electrical result was in,
+and whose loksa_errmax level ran on):
+
+    FAIL  slack        42 of 43 items passed, 395 s
+            fail pending/*: nothing fails under the pending row loksa_errmax:slack: remove the row
+    OPEN  electrical   17 of 19 items passed, 383 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.g_beam[3].power_ram.u_macro/A_MEN 0.5954 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_core.g_beam[3].power_ram.u_macro/A_MEN 0.5954 ns (at most 0.5952)
+    FAIL  clocks       (every clock item passed)
+            fail pending/*: nothing fails under the pending row loksa_errmax:clocks: remove the row
+    PASS  frozen       7 of 7 items passed, 547 s
+
+So v04 met setup and the clock slew, the fanout and the capacitance
+limits; the pending rows for them had become stale. One slew miss was
+left: beam 3's power SRAM A_MEN at 0.5954 ns against 0.5952. Its driver
+(_100524_, a21oi) had been sized up in v02's repair; its input comes from
+a 1 pF start net (fanout2206, buf_16 across the die) whose ramp at the
+gate sets the output ramp, and the routes that the ECO changed nearby
+moved that net's load from 0.960 to 0.974 pF (the start's slew there was
+0.583 ns). That gave the SRAM-input buffer of section 1, and v05.
+The other checks of that run: see section 4.
+
+3. v05: the repair with SRAM-input buffers
+==========================================
+
+v05 is `make eco_flow` after the SRAM-input buffer was added to
+eco/repair.tcl; placement is v04's (its stamp), the repair, finishing and
+GDS ran again.
+
+==========================================  ====================================================
+Step                                        v05
+==========================================  ====================================================
+Round 1                                     as v04's, and 8 buf_4 at SRAM inputs whose ramp was
+                                            within 3% of 0.5952 ns (A_MEN of beam 3's power SRAM
+                                            at 0.5941 ns, seven A_DIN pins of the power SRAMs of
+                                            beams 1 to 3 at 0.578 to 0.589 ns); 175 new cells,
+                                            318 nets routed again
+Round 2, extracted before repair            setup met, hold +0.024 fast
+Round 2, after repair                       hold +0.063 fast; 1 more SRAM-input buffer (beam 3's
+                                            power SRAM A_DIN[15], 0.5792 ns); 4 new cells, 8
+                                            nets routed again
+==========================================  ====================================================
