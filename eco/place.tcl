@@ -321,10 +321,12 @@ puts "ECO: [llength $tree_buffers] new clock, reset and scan-enable buffers"
 # ----------------------------------------------------------------------------
 
 # A new flop joins a chain ahead of that chain's nearest flop of the same
-# shift clock and edge, so that no lockup latch is needed. Only chains at
-# most two flops longer than the shortest take new flops, so that the chains
-# end within three flops of each other. The chain order of the start is
-# written again with the new flops.
+# shift clock and edge, so that no lockup latch is needed. The chains must
+# end within one flop of each other (the floorplan check's chain lengths),
+# so each chain takes new flops up to the longer of the final lengths, and
+# once the flops left are just enough to bring the short chains up to the
+# shorter final length, only those chains take them. The chain order of the
+# start is written again with the new flops.
 proc clock_root {net} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -380,17 +382,72 @@ foreach entry $order {
   dict lappend domain_flops [shift_domain $inst] $inst
 }
 
-foreach flop $new_flops {
-  set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+set total [llength $new_flops]
+foreach length [dict values $chain_length] { incr total $length }
+set low [expr {$total / [dict size $chain_length]}]
+set high [expr {$low + ($total % [dict size $chain_length] ? 1 : 0)}]
+
+# Distance from each new flop to the nearest start flop of its shift clock
+# in each chain
+proc nearest_in_chain {flop chain} {
+  upvar domain_flops domain_flops chain_of chain_of
   lassign [$flop getLocation] x y
   set best ""
   foreach inst [dict get $domain_flops [shift_domain $flop]] {
-    if {[dict get $chain_length [dict get $chain_of [$inst getName]]] > $shortest + 2} continue
+    if {[dict get $chain_of [$inst getName]] != $chain} continue
     lassign [$inst getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
   }
-  if {$best eq ""} { error "scan: no flop of a short chain shifts on the clock of [$flop getName]" }
+  return $best
+}
+set cost [dict create]
+foreach flop $new_flops {
+  foreach chain [dict keys $chain_length] {
+    set best [nearest_in_chain $flop $chain]
+    if {$best ne ""} { dict set cost [$flop getName] $chain [lindex $best 1] }
+  }
+}
+
+# Chains are given out by regret: of the flops left, the one that loses most
+# by not getting its nearest chain with room chooses first
+set planned [dict create]
+set lengths $chain_length
+set waiting $new_flops
+while {[llength $waiting]} {
+  set deficit 0
+  dict for {chain length} $lengths { incr deficit [expr {max(0, $low - $length)}] }
+  set allowed {}
+  dict for {chain length} $lengths {
+    if {$length >= $high || ($deficit >= [llength $waiting] && $length >= $low)} continue
+    lappend allowed $chain
+  }
+  set pick ""
+  foreach flop $waiting {
+    set options [lsort -real -index 1 [lmap chain $allowed {
+      expr {[dict exists $cost [$flop getName] $chain] ? [list $chain [dict get $cost [$flop getName] $chain]] : [continue]}
+    }]]
+    if {![llength $options]} { error "scan: no chain with room has a flop on the clock of [$flop getName]" }
+    set regret [expr {[llength $options] > 1 ? [lindex $options 1 1] - [lindex $options 0 1] : 1e12}]
+    if {$pick eq "" || $regret > [lindex $pick 1]} { set pick [list $flop $regret [lindex $options 0 0]] }
+  }
+  lassign $pick flop regret chain
+  dict set planned [$flop getName] $chain
+  dict incr lengths $chain
+  set waiting [lsearch -all -inline -not -exact $waiting $flop]
+}
+
+foreach flop $new_flops {
+  set chain [dict get $planned [$flop getName]]
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach inst [dict get $domain_flops [shift_domain $flop]] {
+    if {[dict get $chain_of [$inst getName]] != $chain} continue
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+  }
+  if {$best eq ""} { error "scan: chain $chain has no flop on the clock of [$flop getName]" }
   set next [lindex $best 0]
   [$flop findITerm SCD] connect [[$next findITerm SCD] getNet]
   [$next findITerm SCD] disconnect
