@@ -68,8 +68,9 @@ ci: model bench eco_model eco_ci verdict_fails reset-xsim reset-xsim-fails place
 
 # The whole chain from a clean checkout to GDS, release 1.1 and ECO
 # revision 1, then for each level the sign-off command and the project's own
-# checks. Every one runs; the two levels run side by side, each with
-# NUM_THREADS jobs and its log in build/signoff/LEVEL.log. Each level's verdict comes from scripts/verdict.py:
+# checks. Every one runs, one level after the other: a sign-off run of this
+# design held up to 21 GB, and four at once ran out of the machine's 47 GB.
+# Each level's verdict comes from scripts/verdict.py:
 # PASS, OPEN when every failure stands under its row in signoff/pending,
 # else FAIL; the last line gives both, and the target fails on a FAIL.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
@@ -92,11 +93,8 @@ level_checks:
 	@$(call backend_check_commands,$(LEVEL_FLOW))
 
 signoff: gds eco_flow
-	@mkdir -p build/signoff; \
-	( $(call level_signoff,loksa_chip,$(CONFIG),$(FLOW_BUILD),$(FLOW_BUILD)/stitch.odb) ) > build/signoff/loksa_chip.log 2>&1 & chip_pid=$$!; \
-	( $(call level_signoff,loksa_errmax,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb) ) > build/signoff/loksa_errmax.log 2>&1 & errmax_pid=$$!; \
-	wait $$chip_pid $$errmax_pid; \
-	for level in loksa_chip loksa_errmax; do echo "== $$level"; tail -n 40 build/signoff/$$level.log; done; \
+	@$(call level_signoff,loksa_chip,$(CONFIG),$(FLOW_BUILD),$(FLOW_BUILD)/stitch.odb); \
+	$(call level_signoff,loksa_errmax,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb); \
 	chip=$$(tail -1 build/verdict/loksa_chip.txt | cut -d ' ' -f 2); \
 	errmax=$$(tail -1 build/verdict/loksa_errmax.txt | cut -d ' ' -f 2); \
 	case "$$chip $$errmax" in \
