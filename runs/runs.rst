@@ -76,6 +76,11 @@ r3     564ad43   release      0.000      0.000       +0.076  --         0      1
 v01    564ad43-  ECO          0.000      0.000       +0.040  0          --     --              ECO rev. 1 trial on e22's route.odb; stopped
 v02    6892cf8   GDS          -0.542     -17.69      +0.051  0          0      --              make eco_flow on e22: 685 cells; setup miss
 v03    6892cf8+  ECO          -0.542     -17.69      +0.051  --         --     --              round 3 trial, start cells held: RSZ-0074
+v04    91fc510   GDS          0.000      0.000       +0.063  0          0      --              legal-place hook-ups: setup met; A_MEN slew
+v05    140fd36   GDS          0.000      0.000       +0.063  0          0      1,684,970       SRAM-input buffers; chains 2945..2942
+s12    140fd36   sign-off     --         --          --      --         --     --              make signoff, levels side by side: OOM
+k01    140fd36   record       0.000      0.000       +0.055  --         --     1,684,970       --record --only on v05: 17 figures
+r4     d79c876   release      0.000      0.000       +0.055  --         0      1,684,970       --release on v05: SIGNOFF PASS, 31
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -97,4 +102,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e16 to e20 and s11: clean sign-off build and SRAM clock branches",
 "e21: ECO routing with the unchanged clock wires held fixed",
 "e22 and r3: rebuild of layout e16 and release 1.1",
-"v01 and v02: ECO revision 1 on the finished database of release 1.1".
+"v01 and v02: ECO revision 1 on the finished database of release 1.1",
+"v04 to v06, s12, k01, r4 and r5: ECO revision 1 placed at legal places, and release 1.2".

@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   v04_v05_eco_placement.rst        ECO revision 1: placement at legal places
+   v04_v06_eco_placement.rst        ECO revision 1: placement at legal places
    ===========================================================================
 
 ===========================================================================
-v04 and v05: ECO revision 1 placed at legal places, and its sign-off
+v04 to v06: ECO revision 1 placed at legal places, and its sign-off
 ===========================================================================
 
 1. What v02 showed, and what changed
@@ -36,7 +36,7 @@ checks. Reading v02's final database:
 - Round 2's setup repair sized a start cell that had no room; it went back
   to its master after the repair, which undid the repair.
 
-The ECO scripts of 91fc510 and of this record's commit change that
+The ECO scripts of 91fc510, 140fd36 and ece71ef change that
 (eco/place.tcl, eco/legalize.tcl, eco/repair.tcl):
 
 - The new flops take fill runs first, each the part of a run nearest to its
@@ -49,7 +49,9 @@ The ECO scripts of 91fc510 and of this record's commit change that
   enable), else on a new buffer, up to eight pins each, grouped by place,
   on the nearest net one level up with room.
 - A new flop joins the chain of its nearest flop with the same shift clock
-  and edge among chains at most two flops longer than the shortest.
+  and edge. In v04 and v05 any chain at most two flops longer than the
+  shortest could take it; from v06 the chains are given out by regret
+  under the bounds that keep them within one flop (section 5).
 - Repair: a slew miss left after repair_design gets its driver sized up;
   a start cell that the setup repair sized and that has no room goes back
   and is held, and the setup repair runs once more; SRAM inputs whose ramp
@@ -117,8 +119,9 @@ left: beam 3's power SRAM A_MEN at 0.5954 ns against 0.5952. Its driver
 a 1 pF start net (fanout2206, buf_16 across the die) whose ramp at the
 gate sets the output ramp, and the routes that the ECO changed nearby
 moved that net's load from 0.960 to 0.974 pF (the start's slew there was
-0.583 ns). That gave the SRAM-input buffer of section 1, and v05.
-The other checks of that run: see section 4.
+0.583 ns). That gave the SRAM-input buffer of section 1, and v05. LVS of that run
+passed 26 of 26 items; its DRC had not ended when the run was stopped for
+v05.
 
 3. v05: the repair with SRAM-input buffers
 ==========================================
@@ -140,3 +143,39 @@ Round 2, after repair                       hold +0.063 fast; 1 more SRAM-input 
                                             power SRAM A_DIN[15], 0.5792 ns); 4 new cells, 8
                                             nets routed again
 ==========================================  ====================================================
+
+4. s12, k01 and r4: sign-off of v05
+===================================
+
+s12 was `make signoff NUM_THREADS=6` at 140fd36 with the two levels side
+by side. k01 (`signoff run signoff/loksa_errmax.toml --record --only
+bench,size,structure,placement,routing,power,slack,exceptions,constrained`)
+wrote the ECO level's 17 figures to runs/signoff.csv, because the release
+bars compare with the record and a release run may not write it
+(`SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own`). r4 (`signoff run signoff/loksa_errmax.toml
+--release -j 4` at d79c876) then ran beside s12. With four sign-off runs
+at once the machine ran out of memory, and the kernel killed both of s12's
+sign-off processes (21.0 and 17.6 GB resident); make signoff now runs the
+levels one after the other again (7225b20). s12's project checks still ran
+on v05 and found one miss that the sign-off command does not judge:
+
+    FAIL scan_chain_lengths           flops per chain: 2945 2944 2943 2942
+
+The floorplan check holds the chains within one flop, and v05's hook-up had
+let them spread by three. The scan shift simulation passed all four chains
+(2944, 2944, 2943, 2942 cycles), the four-state reset simulation passed,
+and the clock check gave insertion 2.730/1.860/1.339 ns and skew
+0.560/0.429/0.347 ns (slow, typical, fast) with beam 0's leads at 0.025
+and 0.025 ns as the only misses; in the shift mode the spread over every
+flop was 0.848/0.614/0.468 ns and the multiplexed flops' worst hold
++0.387/+0.219/+0.055 ns. Hold buffer area 2.01%, utilization of the L
+64.73%.
+
+r4 ended `SIGNOFF PASS loksa_errmax: 31 passed; not applicable: rebuilt,
+levels, faults` after 3062 s (DRC 3 of 3, LVS 26 of 26, mutants 2 of 2,
+record 19 of 19, goals 6 of 6, frozen 7 of 7, electrical 19 of 19, clocks
+16 of 16, slack 42 of 42). Its figures: cells_moved 0, cells_added 875,
+cells_removed 218, nets_rerouted 2,418, setup slack 0.000 ns (the lockup
+latch's time borrowing), hold +0.055 ns, cell area 1,684,970 um2, power
+76.0 mW. v05 is not released, because of the chain lengths.
