@@ -387,17 +387,33 @@ foreach length [dict values $chain_length] { incr total $length }
 set low [expr {$total / [dict size $chain_length]}]
 set high [expr {$low + ($total % [dict size $chain_length] ? 1 : 0)}]
 
-# Distance from each new flop to the nearest start flop of its shift clock
-# in each chain
+# The cost of putting a new flop ahead of a chain's flop is the wire that it
+# adds: from the cell ahead of that flop (the driver of its scan input) to
+# the new flop and on to that flop, less the wire between the two. With the
+# new flop's distance to the flop alone, a new flop could hang a long wire
+# on the flop ahead (v06: 0.37 pF on a lane flop's Q).
+set source [dict create]
+foreach entry $order {
+  set inst [$block findInst [lindex [split $entry " "] 1]]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set place [$inst getLocation]
+  foreach term [[[$inst findITerm SCD] getNet] getITerms] {
+    if {[$term isOutputSignal]} { set place [[$term getInst] getLocation] }
+  }
+  dict set source [$inst getName] $place
+}
+
 proc nearest_in_chain {flop chain} {
-  upvar domain_flops domain_flops chain_of chain_of
+  upvar domain_flops domain_flops chain_of chain_of source source
   lassign [$flop getLocation] x y
   set best ""
   foreach inst [dict get $domain_flops [shift_domain $flop]] {
     if {[dict get $chain_of [$inst getName]] != $chain} continue
-    lassign [$inst getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    lassign [$inst getLocation] next_x next_y
+    lassign [dict get $source [$inst getName]] ahead_x ahead_y
+    set cost [expr {abs($ahead_x - $x) + abs($ahead_y - $y) + abs($next_x - $x) + abs($next_y - $y) \
+      - abs($next_x - $ahead_x) - abs($next_y - $ahead_y)}]
+    if {$best eq "" || $cost < [lindex $best 1]} { set best [list $inst $cost] }
   }
   return $best
 }
@@ -439,14 +455,7 @@ while {[llength $waiting]} {
 
 foreach flop $new_flops {
   set chain [dict get $planned [$flop getName]]
-  lassign [$flop getLocation] x y
-  set best ""
-  foreach inst [dict get $domain_flops [shift_domain $flop]] {
-    if {[dict get $chain_of [$inst getName]] != $chain} continue
-    lassign [$inst getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
-  }
+  set best [nearest_in_chain $flop $chain]
   if {$best eq ""} { error "scan: chain $chain has no flop on the clock of [$flop getName]" }
   set next [lindex $best 0]
   [$flop findITerm SCD] connect [[$next findITerm SCD] getNet]
@@ -456,11 +465,53 @@ foreach flop $new_flops {
   dict set chain_of [$flop getName] $chain
   dict incr chain_length $chain
   dict lappend domain_flops [shift_domain $flop] $flop
+  dict set source [$flop getName] [dict get $source [$next getName]]
+  dict set source [$next getName] [$flop getLocation]
   set index [lsearch -exact $order "$chain [$next getName]"]
   set order [linsert $order $index "$chain [$flop getName]"]
-  puts [format "scan: %s joins chain %d ahead of %s, %.1f um" [$flop getName] $chain [$next getName] \
+  puts [format "scan: %s joins chain %d ahead of %s, %.1f um of wire added" [$flop getName] $chain [$next getName] \
     [expr {[lindex $best 1] / double($dbu)}]]
 }
+# A scan connection of a new flop longer than 150 um gets a buf_4 beside
+# its driver, so that a start flop's output never carries a long new wire
+# (v06: 0.37 pF on a lane flop's Q, against 0.30).
+set scan_buffers {}
+foreach flop $new_flops {
+  set terms [list [$flop findITerm SCD]]
+  foreach other [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$other getMTerm] getName] eq "SCD"} { lappend terms $other }
+  }
+  foreach term $terms {
+    set net [$term getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "" || [string match eco_scan_buf_* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    lassign [$term getAvgXY] -> x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= 150 * $dbu} continue
+    set index [llength $scan_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_scan_buf_$index]
+    set buffered [odb::dbNet_create $block eco_scan_net_$index]
+    $buffered setSigType SCAN
+    [$buffer findITerm A] connect $net
+    $term disconnect
+    $term connect $buffered
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lappend scan_buffers $buffer
+    puts [format "scan: eco_scan_buf_%d beside %s for %s, %.1f um" $index [[$driver getInst] getName] \
+      [[$term getInst] getName] [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]]
+  }
+}
+if {[llength $scan_buffers]} {
+  claim_group $scan_buffers
+  incr fill_added [legalize_claimed $scan_buffers $fill_cells]
+  lappend added {*}$scan_buffers
+}
+
 set channel [open $reports/scan_chain_order.txt w]
 puts $channel "# Scan chain order of $::env(DESIGN) after the ECO, written by eco/place.tcl"
 foreach entry $order { puts $channel $entry }
