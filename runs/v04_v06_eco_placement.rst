@@ -179,3 +179,58 @@ record 19 of 19, goals 6 of 6, frozen 7 of 7, electrical 19 of 19, clocks
 cells_removed 218, nets_rerouted 2,418, setup slack 0.000 ns (the lockup
 latch's time borrowing), hold +0.055 ns, cell area 1,684,970 um2, power
 76.0 mW. v05 is not released, because of the chain lengths.
+
+5. v06: chains within one flop
+==============================
+
+v06 is `make eco_flow` at ece71ef: the scan hook-up gives chains out by
+regret under the bounds that keep the final lengths within one flop
+(2944 or 2943 here), and each flop then joins the nearest flop of its
+chain. Placement, clock, reset and scan-enable hook-ups are v04's; the
+placement stage ran again because its script changed.
+
+==========================================  ====================================================
+Step                                        v06
+==========================================  ====================================================
+Scan                                        2944, 2944, 2943, 2943 flops; join to the next flop
+                                            9.5 um at the median, 426 um at most
+Route of 1,196 changed nets                 0 violations; antenna diodes as in v04
+Round 1, extracted before repair            setup -1.938 ns slow (TNS -25.0), hold -0.263 slow,
+                                            -0.158 fast
+Round 1, after repair                       setup met, hold +0.043 fast; 8 SRAM-input buffers;
+                                            173 new cells, 1 start cell sized in place, 314 nets
+                                            routed again, 2 antenna diodes
+Round 2, extracted before repair            setup met, hold +0.053 fast; 2 new cells, 4 nets
+Finished, extracted                         setup met at slow, hold +0.193 slow, +0.053 fast
+==========================================  ====================================================
+
+The project's checks on v06, by the commands of `make signoff` (outcomes
+in build/verdict/loksa_errmax):
+
+==============================  ======  =========================================================
+Check                           Result  Figures
+==============================  ======  =========================================================
+Clock, func mode, slow          miss    insertion 2.727 ns, skew 0.561 ns; beam 0's leads 0.028
+                                        and 0.027 ns (listed); result SRAM setup +0.442 ns
+Clock, func mode, typ and fast  pass    insertion 1.857 and 1.337 ns, skew 0.428 and 0.347 ns
+Clock, shift mode, all corners  pass    spread over every flop 0.856, 0.620, 0.472 ns;
+                                        multiplexed flops' worst hold +0.39, +0.221, +0.065 ns
+Hold buffer area                pass    2.01%
+Utilization of the L            pass    64.73%
+Routed floorplan and chains     pass    2944, 2944, 2943, 2943 flops
+Scan shift (final database)     pass    2943, 2944, 2943, 2943 cycles, 0 mismatches
+Four-state reset (patched)      pass    12 outputs known from cycle 8
+==============================  ======  =========================================================
+
+The flow's finishing report already showed one capacitance miss:
+u_core.g_lane[0].u_lane.b_k[0] Q at 0.37 pF against 0.30. The chain order
+shows why: a run of new register-file flops (est_bits[498],
+active_bits[494], staged[608] and on) went in ahead of the flop after
+b_k[0], which stands in lane 0, 396 um away; the hook-up had costed each
+new flop by its distance to the next flop and not to the cell ahead. The
+repair rounds did not take that net up. The scripts of b05d809 cost the
+wire that a new flop adds (from the cell ahead, to the new flop, on to the
+next, less the old wire) and put a buf_4 beside the driver of any new
+scan connection over 150 um; on v04's placement that gave 8 such buffers
+(156 to 493 um) and a median added wire of 7.7 um. Their run v07 was
+started at b05d809 and had not ended at this record.
