@@ -81,6 +81,8 @@ v05    140fd36   GDS          0.000      0.000       +0.063  0          0      1
 s12    140fd36   sign-off     --         --          --      --         --     --              make signoff, levels side by side: OOM
 k01    140fd36   record       0.000      0.000       +0.055  --         --     1,684,970       --record --only on v05: 17 figures
 r4     d79c876   release      0.000      0.000       +0.055  --         0      1,684,970       --release on v05: SIGNOFF PASS, 31
+v06    ece71ef   GDS          0.000      0.000       +0.053  0          0      1,684,894       chains within one; one Q at 368.6 fF
+r5     ece71ef   release      0.000      0.000       +0.053  --         0      1,684,894       --release on v06: SIGNOFF FAIL, electrical
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

@@ -234,3 +234,36 @@ next, less the old wire) and put a buf_4 beside the driver of any new
 scan connection over 150 um; on v04's placement that gave 8 such buffers
 (156 to 493 um) and a median added wire of 7.7 um. Their run v07 was
 started at b05d809 and had not ended at this record.
+
+6. r5: release run on v06
+=========================
+
+r5 is `signoff run signoff/loksa_errmax.toml --release -j 8` at ece71ef on
+v06, 08:30 to 09:22, beside the run v07:
+
+    FAIL  electrical   15 of 19 items passed, 182 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.g_lane[0].u_lane.b_k[0]$_DFFE_PN0P_/Q 368.6 fF (at most 300)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core.g_lane[0].u_lane.b_k[0]$_DFFE_PN0P_/Q 331.6 fF (at most 300)
+            fail capacitance/shift/slow_1p08V_125C: (the same pin, 368.6 fF)
+            fail capacitance/shift/typ_1p20V_25C: (the same pin, 331.6 fF)
+    PASS  slack        42 of 42 items passed, 186 s
+    PASS  clocks       16 of 16 items passed, 264 s
+    PASS  frozen       7 of 7 items passed, 347 s
+    PASS  mutants      2 of 2 items passed, 1023 s
+    PASS  drc          3 of 3 items passed, 2133 s
+    PASS  lvs          26 of 26 items passed, 2489 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL loksa_errmax (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+Figures: cells_moved 0, cells_added 871, cells_removed 218, nets_rerouted
+2,406, setup slack 0.000 ns (time borrowing at the lockup latch), hold
++0.053 ns, cell area 1,684,894 um2, power 76.0 mW. scripts/verdict.py on
+r5's report and v06's project checks printed `VERDICT FAIL loksa_errmax`,
+because the sign-off command failed. Release 1.2 is not named.
+
+v07 (`make eco_flow` at b05d809) had finished placement and was in its
+repair rounds at the end of this record. Its first round's extracted
+report before repair lists no capacitance miss (v06's listed b_k[0]), with
+8 scan buffers placed; setup -1.858 ns (TNS -23.8) and hold -0.192 ns
+before repair, as v06. Its result and sign-off are not in this record.

@@ -18,7 +18,7 @@ a 64-lead pad ring.
 
 ![Routed layout of e22, the layout of e15 and e16](runs/e15_routed_small.png)
 
-The ECO revision 1 layout, v02: [runs/v02_routed_small.png](runs/v02_routed_small.png).
+The ECO revision 1 layout, v06: [runs/v06_routed_small.png](runs/v06_routed_small.png).
 
 Release 1.1 is layout e16, built again as e22 from an empty build folder
 (`make gds` of c479477, whose flow is e16's). Every figure that the flow
@@ -136,25 +136,31 @@ Open:
 - No ECO test loses the reset of ERR_MAX's committed or ensemble copies
   alone: every ensemble after a reset needs a commit, which overwrites
   them.
-- ECO revision 1 (v02) misses setup at slow by 0.542 ns on the result
-  SRAM's data inputs, its sign-off has not ended, and release 1.2 is not
-  named. A third repair round with every start cell held (trial v03 on v02's
-  database, outside make) stopped in repair_timing with RSZ-0074 (runs
-  record v01 and v02).
-- The ECO's sign-off run on v02 fails, besides the listed setup miss,
-  clocks (clock slew 217 ps at typical on 22 pins of the new registers,
-  against 150 ps) and electrical (19 pins over the fanout limit in the shift
-  mode, where the new registers' reset and scan-enable pins joined their
-  neighbours' leaf nets, and one slew and one capacitance miss at slow on
-  start nets, not traced). Each stands in signoff/pending with its figure.
-  Equivalence (6 of 6), frozen (7 of 7), bench, gatesim, power, antenna and
-  placement had passed; the run had not ended at this landing.
-- The ECO's new cells stand up to 451 um from their logic: the placement
-  takes whole runs of fill at least a cell wide plus 2 um, and the register
-  file and transform areas have few.
+- ECO revision 1 is not released, and release 1.2 is not named. Its
+  layout v06 meets setup, hold, slew, fanout, the clock targets and the
+  chain lengths, but one start flop's output, a lane flop's Q that the new
+  scan hook-up joined to a new flop in the register file 396 um away,
+  carries 368.6 fF at slow against 300 (r5; listed in signoff/pending).
+  The scripts of b05d809 cost a new flop's place in a chain by the wire
+  that it adds and buffer scan connections over 150 um; their run v07 was
+  still going at this landing and has no result here.
+- The layout before it, v05, passed the ECO's release run r4 (`SIGNOFF
+  PASS loksa_errmax: 31 passed`), but its chains end at 2945, 2944, 2943
+  and 2942 flops, and the floorplan check holds them within one; it is not
+  released either.
+- `make signoff` has not run to its end on the ECO: its one run (s12) ran
+  the two levels side by side beside two other sign-off runs and ran out
+  of memory. The verdicts below come from the release runs and the
+  project's checks run by the target's own commands.
+- The placement of the ECO still moves its new flops up to 437 um from
+  their aims (194 um on average): runs of 35 free sites, which a scan flop
+  needs, are rare in the register file and transform areas, and no start
+  cell may move.
 - Repeated code that `duplicates` lists and that was left: the ECO repair
   script's opening and DRC marker count follow flow/eco.tcl and
-  flow/eco_route.tcl, and the verdict's bad-input cases repeat one shape.
+  flow/eco_route.tcl, the ECO placement's mean of pin places follows
+  flow/route.tcl (release 1.1's flow, frozen), and the verdict's bad-input
+  cases repeat one shape.
 - Detailed routing started at -0.462 ns after global-route repair (the route
   stage of e09, e13 and e16), not within the 0.1 ns that the flow aims for;
   the ECO's rounds closed the rest.
@@ -174,43 +180,56 @@ and the flow stay as they are, the RTL, model, case and testbench changes
 are patches in eco/, and the ECO's stages (`make eco_flow`, eco/) start from
 build/flow/final.odb. Its sign-off configuration is
 signoff/loksa_errmax.toml, with the chip's limits, a [frozen] table on the
-start database and its own goals. Release 1.2 is not named: the ECO's
-layout misses setup at slow (below), and its sign-off run had not ended
-at this landing.
+start database and its own goals. Release 1.2 is not named (Status, Open).
 
-The ECO's own targets are given below with the run and commit.
+The ECO's stages: synthesis of the patched RTL by the frozen script; the
+functional patch (the changed endpoints' cones and the new registers
+copied into the start database, dead cells removed by name, and a proof
+of every endpoint); placement into free sites among locked start cells,
+flops first; clock, reset and scan-enable pins hung on nets of their trees
+with room, or on new buffers, at the legal places; scan hook-up within one
+flop of balance; routing of the changed nets with antenna diodes; two
+rounds of extraction and repair; finishing and GDS.
+
+The ECO's own targets are given below with the run and commit. v06 is
+`make eco_flow` at ece71ef on e22's finished database; r5 is its release
+run (`signoff run signoff/loksa_errmax.toml --release -j 8`), and the
+project's checks ran on v06 by the commands of `make signoff`.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
 | Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs, 13.9 s of simulation | eco bench | 55c2f48 |
 | Coverage (lines, branches) | 90% | 99.61%, 98.73% | eco bench | 55c2f48 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | eco bench | 55c2f48 |
-| Functional patch proved | every endpoint | 26,124 of 26,124 endpoints equal to the patched netlist | v02 | 6892cf8 |
-| Start cells moved | 0 | none: the frozen check of the ECO's sign-off run on v02 passed 7 of 7 items (ports, pins, pin order, outline, placement, clock tree, with the generated except list); its figures come at the run's end, which this landing does not have | v02 | 6892cf8 |
-| Cells added | bounded by the patch | 685 at placement (598 cone cells, 76 registers, 11 clock leaf buffers); 193 repair cells in two rounds | v02 | 6892cf8 |
-| Setup at slow | slack >= 0 | -0.542 ns, TNS -17.7 ns, on the result SRAM's data inputs | v02 | 6892cf8 |
-| Hold at slow and fast | slack >= 0 | +0.195 ns and +0.051 ns | v02 | 6892cf8 |
-| Scan chains | within a few flops | 2944, 2944, 2943, 2943 flops; scan shift through all four passes | v02 | 6892cf8 |
-| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.729 ns slow, 1.859 typical, 1.339 fast | v02 | 6892cf8 |
-| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.560 ns slow, 0.423 typical, 0.343 fast, both modes | v02 | 6892cf8 |
-| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.028 and 0.027 ns, listed as in release 1.1 | v02 | 6892cf8 |
-| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.02%, 64.74% | v02 | 6892cf8 |
-| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v02 | 6892cf8 |
+| Functional patch proved | every endpoint | 26,124 of 26,124 endpoints equal to the patched netlist; equivalence 6 of 6 items | v02, r5 | 6892cf8, ece71ef |
+| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r5 | ece71ef |
+| Cells added (goal cells_added) | at most 1,011 | 871 (674 of the patch, 22 tree buffers, 8 SRAM-input buffers, repair cells and diodes); 218 removed by name | r5 | ece71ef |
+| Nets rerouted (goal nets_rerouted) | at most 3,500 | 2,406 | r5 | ece71ef |
+| Setup at slow | slack >= 0 | met in both modes; the result SRAM's data inputs at +0.442 ns (clock check); the lockup latch reads 0.000 ns by time borrowing | v06, r5 | ece71ef |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.053 ns at fast (r5), +0.193 ns at slow (v06) | v06, r5 | ece71ef |
+| Slew, capacitance, fanout | within the limits | one miss: a lane flop's Q at 368.6 fF slow, 331.6 fF typical, against 300 (listed) | r5 | ece71ef |
+| Scan chains | within one flop | 2944, 2944, 2943, 2943 flops; scan shift through all four passes | v06 | ece71ef |
+| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.727 ns slow, 1.857 typical, 1.337 fast | v06 | ece71ef |
+| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.561 ns slow, 0.428 typical, 0.347 fast, both modes | v06 | ece71ef |
+| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.028 and 0.027 ns, listed as in release 1.1 | v06 | ece71ef |
+| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.73% | v06 | ece71ef |
+| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v06 | ece71ef |
 
-v02 is `make eco_flow` on e22. Its new cells went into runs of fill up to
-451 um from their logic, for want of free sites in the register file and
-transform areas, and the screen's compare chain to the result SRAM's data
-inputs then misses setup at slow after extraction by 0.542 ns. Round 2's
-repair met it on round 2's parasitics (of the two start cells that it
-sized, one went back to its master because the wider cell overlapped a
-neighbour), and the result of round 2's route was not repaired again; why
-it reads 0.542 ns worse after extraction was not traced. The project's checks on v02 (same commands as `make signoff`) pass
-but the func-mode clock check at slow, which fails on beam 0's leads and
-on that setup miss; both stand in signoff/pending under keys of this level,
-with `loksa_errmax:slack` for the sign-off command's slack check. The
-ECO's sign-off run (`signoff run signoff/loksa_errmax.toml`) had not ended
-at this landing; the runs record v01 and v02 has the checks that had
-ended.
+Verdict of the ECO level on v06: r5 ended `SIGNOFF FAIL loksa_errmax (not
+signed off): 30 passed; failed: electrical`, after DRC (3 of 3 items, 2133
+s), LVS (26 of 26), mutants, record (19 of 19), goals (6 of 6), frozen (7 of
+7), slack (42 of 42) and clocks (16 of 16) had passed. The one failure is
+the capacitance miss above, which was listed in signoff/pending only after
+r5 had started; a release run fails on any open item in any case. From
+r5's report and the project's checks on v06, scripts/verdict.py gives
+`VERDICT FAIL loksa_errmax`, and the ECO is not signed off. The layout
+before it, v05, passed its release run r4 (`SIGNOFF PASS loksa_errmax: 31
+passed`, DRC after 3062 s) but fails the project's chain-length check.
+
+The runs v04 to v06 and their sign-off are recorded in runs record "v04 to
+v06"; v02's setup miss (-0.542 ns), clock slew and fanout misses, which
+came from cells placed up to 451 um from their logic and pins joined to
+full nets, are in runs record "v01 and v02".
 
 ## Use
 
