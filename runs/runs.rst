@@ -83,6 +83,7 @@ k01    140fd36   record       0.000      0.000       +0.055  --         --     1
 r4     d79c876   release      0.000      0.000       +0.055  --         0      1,684,970       --release on v05: SIGNOFF PASS, 31
 v06    ece71ef   GDS          0.000      0.000       +0.053  0          0      1,684,894       chains within one; one Q at 368.6 fF
 r5     ece71ef   release      0.000      0.000       +0.053  --         0      1,684,894       --release on v06: SIGNOFF FAIL, electrical
+v07    b05d809   GDS          0.000      0.000       +0.053  0          --     --              scan wire costed, buffered; no sign-off yet
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

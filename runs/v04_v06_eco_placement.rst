@@ -262,8 +262,22 @@ Figures: cells_moved 0, cells_added 871, cells_removed 218, nets_rerouted
 r5's report and v06's project checks printed `VERDICT FAIL loksa_errmax`,
 because the sign-off command failed. Release 1.2 is not named.
 
-v07 (`make eco_flow` at b05d809) had finished placement and was in its
-repair rounds at the end of this record. Its first round's extracted
-report before repair lists no capacitance miss (v06's listed b_k[0]), with
-8 scan buffers placed; setup -1.858 ns (TNS -23.8) and hold -0.192 ns
-before repair, as v06. Its result and sign-off are not in this record.
+7. v07: scan connections costed by added wire, and buffered
+=============================================================
+
+v07 is `make eco_flow` at b05d809 (placement to GDS, 08:36 to 09:39, beside
+r5). 8 scan buffers were placed for new scan connections of 156 to 493 um.
+Round 1 before repair: setup -1.858 ns (TNS -23.8), hold -0.192 ns, and no
+capacitance miss in the extracted report (v06's b_k[0] is gone). Finished,
+extracted: setup met at slow, hold +0.190 ns slow and +0.053 ns fast; the
+finishing report shows no slew or capacitance miss, and one net at fanout
+9 in the func mode (fanout19478/X, a buffer of the repair), as release
+1.1's finishing report showed two (fanout19270/X and fanout19271/X) that
+its sign-off passed. The project's checks on v07 (outcomes in
+build/verdict/v07): clock insertion 2.726 ns and skew 0.562 ns at slow,
+beam 0's leads 0.031 and 0.030 ns (the listed miss), the result SRAM's
+setup +0.558 ns; the other corners and the shift mode pass; chains 2944,
+2944, 2943, 2943; scan shift through all four chains and the four-state
+reset simulation pass; hold buffer area 2.01%; utilization of the L 64.73%.
+No sign-off run of v07 was made in this work; it is the next step
+towards release 1.2.

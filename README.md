@@ -97,11 +97,10 @@ mode: their worst hold slack is +0.081 ns at fast and their setup slack
 over 17 ns (the clock check of e22; specification section 7.2).
 
 CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed at
-564ad43 in 15 min 31 s and at cb83923 in 15 min 52 s, each beside other
-runs on the same machine; later commits changed records, documents and
-rows of the ECO level in signoff/pending.
-It now also runs the patched model's checks and `signoff run
-signoff/loksa_errmax.toml --only lock,design,bench`.
+564ad43 in 15 min 31 s, at cb83923 in 15 min 52 s and at e450962 in 11 min
+14 s, each beside other runs on the same machine; the commits after
+e450962 changed records and documents only. It runs the patched model's checks and `signoff run
+signoff/loksa_errmax.toml --only lock,design,bench` as well.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
@@ -142,8 +141,10 @@ Open:
   scan hook-up joined to a new flop in the register file 396 um away,
   carries 368.6 fF at slow against 300 (r5; listed in signoff/pending).
   The scripts of b05d809 cost a new flop's place in a chain by the wire
-  that it adds and buffer scan connections over 150 um; their run v07 was
-  still going at this landing and has no result here.
+  that it adds and buffer scan connections over 150 um. Their layout v07
+  has no capacitance or slew miss in the flow's own finishing report and
+  passes the project's checks but the listed leads (runs record "v04 to
+  v06", section 7); no sign-off run of v07 has been made.
 - The layout before it, v05, passed the ECO's release run r4 (`SIGNOFF
   PASS loksa_errmax: 31 passed`), but its chains end at 2945, 2944, 2943
   and 2942 flops, and the floorplan check holds them within one; it is not
