@@ -1,5 +1,5 @@
 diff --git a/model/loksa_model.py b/model/loksa_model.py
-index d5dc49f..d818c1c 100644
+index d5dc49f..df78c0f 100644
 --- a/model/loksa_model.py
 +++ b/model/loksa_model.py
 @@ -24,6 +24,10 @@ REG_MALFORMED = 0x08
@@ -61,6 +61,15 @@ index d5dc49f..d818c1c 100644
          out = [SCREENED] * 4
      vel_word = 0
      for value in out:
+@@ -344,6 +357,8 @@ class Chip:
+         if refused(self.regs):
+             self.cfg_err = 1
+             return
++        # An accepted commit clears CFG_ERR (interface specification, section 3.6).
++        self.cfg_err = 0
+         self.pending = Settings(self.regs)
+ 
+     def status(self):
 diff --git a/model/make_cases.py b/model/make_cases.py
 index cc46328..2e93f13 100644
 --- a/model/make_cases.py
@@ -438,7 +447,7 @@ index cc46328..2e93f13 100644
  
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 9a51997..dff38ed 100644
+index 9a51997..552be26 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -7,7 +7,7 @@ import random
@@ -460,7 +469,7 @@ index 9a51997..dff38ed 100644
      for name, value in values.items():
          regs[names[name]] = value
      return Settings(regs)
-@@ -91,6 +92,102 @@ class EstimateTest(unittest.TestCase):
+@@ -91,6 +92,112 @@ class EstimateTest(unittest.TestCase):
          self.assertEqual(quality_word >> 56, correlation(cordic(1000, 0)[1], 100000))
  
  
@@ -551,6 +560,16 @@ index 9a51997..dff38ed 100644
 +        chip.ping(words)
 +        self.assertEqual(chip.ensemble_cfg.err_max, 0)
 +        self.assertNotEqual(chip.result[0] >> 48, 0x8000)
++
++    def test_accepted_commit_clears_cfg_err(self):
++        chip = Chip()
++        chip.write(0x12, 100)
++        chip.write(0x13, 10)
++        chip.write(0x01, 0x02)
++        self.assertEqual((chip.status() >> 1) & 1, 1)
++        chip.write(0x13, 2)
++        chip.write(0x01, 0x02)
++        self.assertEqual(chip.status() & 3, 1)
 +
 +    def test_reset(self):
 +        chip = Chip()

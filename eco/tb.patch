@@ -1,5 +1,5 @@
 diff --git a/tb/loksa_tb.sv b/tb/loksa_tb.sv
-index 85cbe3a..b762ede 100644
+index 85cbe3a..fbb8f0d 100644
 --- a/tb/loksa_tb.sv
 +++ b/tb/loksa_tb.sv
 @@ -98,8 +98,14 @@ module loksa_tb;
@@ -54,10 +54,14 @@ index 85cbe3a..b762ede 100644
      #(watchdog_ns);
      fail("watchdog: the run did not finish");
      finish_run();
-@@ -858,6 +868,59 @@ module loksa_tb;
-       fail("scenario not reached: the previous ensemble was estimated previous the next window opened");
-   endtask
+@@ -855,7 +865,60 @@ module loksa_tb;
  
+   task automatic hook_overlap();
+     if (ENS_READY !== 1'b0)
+-      fail("scenario not reached: the previous ensemble was estimated previous the next window opened");
++      fail("scenario not reached: the previous ensemble was estimated before the next window opened");
++  endtask
++
 +  // Core resets, each followed by a frame that starts a little later, as in the probe above:
 +  // a REVISION read in the first sweep and an ERR_MAX write in the second. A frame whose status
 +  // shows the core ready must read 0x0001 or take effect, and one that shows it in reset must
@@ -109,10 +113,8 @@ index 85cbe3a..b762ede 100644
 +        $display("ERR_MAX probe, %s frames: %0d refused, %0d taken", kinds[kind], refused[kind], taken[kind]);
 +    end
 +    fixed_skew = 0;
-+  endtask
-+
-   // ==========================================================================
-   // Script
+   endtask
+ 
    // ==========================================================================
 @@ -1028,6 +1091,7 @@ module loksa_tb;
              5: hook_spi_abort();
