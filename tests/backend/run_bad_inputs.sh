@@ -11,25 +11,7 @@
 set -u
 out=${TMPDIR:-/tmp}/loksa_bad_inputs
 mkdir -p "$out"
-passed=0
-failed=0
-
-# $1 label, $2 pattern the log must show, rest the check
-expect_failure() {
-  local label=$1
-  local pattern=$2
-  shift 2
-  if "$@" > "$out/$label.log" 2>&1; then
-    echo "WRONG $label: the check passed a bad input"
-    failed=$((failed + 1))
-  elif grep -q -E "$pattern" "$out/$label.log"; then
-    echo "OK    $label: $(grep -m1 -E "$pattern" "$out/$label.log")"
-    passed=$((passed + 1))
-  else
-    echo "WRONG $label: the check failed for another reason, log in $out/$label.log"
-    failed=$((failed + 1))
-  fi
-}
+. tests/lib/expect_failure.sh
 
 python3 tests/backend/make_bad_def.py "$out"
 expect_failure hold_area '^FAIL' python3 scripts/hold_area.py "$out/hold_heavy.def" --lef "$out/bad.lef"
@@ -72,5 +54,4 @@ expect_failure worst_paths_no_spef '^FAIL worst_paths' env PATHS_ODB="$cts" PATH
 expect_failure worst_paths_no_odb '^FAIL worst_paths' env PATHS_ODB="$out/missing.odb" \
   PATHS_REPORT="$out/worst_paths_no_odb.txt" openroad -no_splash -exit scripts/worst_paths.tcl
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bad_input_summary

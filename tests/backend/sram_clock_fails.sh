@@ -12,8 +12,9 @@ set -u
 reports=$1
 out=$2
 mkdir -p "$out"
-passed=0
-failed=0
+bad_input="a bad report"
+must_judge="the reports"
+. tests/lib/expect_failure.sh
 
 # Copy of the reports, $1 the case; the slow report is then edited
 copy_reports() {
@@ -22,21 +23,10 @@ copy_reports() {
   cp "$reports"/sram_clock_{slow,typ,fast}.txt "$out/$1/"
 }
 
-# $1 label, $2 pattern the log must show
-expect_failure() {
-  local label=$1
-  local pattern=$2
-  if python3 scripts/sram_clock.py --reports "$out/$label" --run test --commit 0000000 \
-      --out "$out/$label/sram_clock.rst" > "$out/$label.log" 2>&1; then
-    echo "WRONG $label: the generator took a bad report"
-    failed=$((failed + 1))
-  elif grep -q -E "$pattern" "$out/$label.log"; then
-    echo "OK    $label: $(head -n 1 "$out/$label.log")"
-    passed=$((passed + 1))
-  else
-    echo "WRONG $label: the generator failed for another reason: $(head -n 1 "$out/$label.log")"
-    failed=$((failed + 1))
-  fi
+# $1 label, $2 pattern the log must show: the generator on the case's reports
+expect_refused() {
+  expect_failure "$1" "$2" python3 scripts/sram_clock.py --reports "$out/$1" --run test --commit 0000000 \
+    --out "$out/$1/sram_clock.rst"
 }
 
 copy_reports good
@@ -50,15 +40,14 @@ fi
 
 copy_reports missing_sram
 sed -i '/g_beam\[2\]\.power_ram/d' "$out/missing_sram/sram_clock_slow.txt"
-expect_failure missing_sram 'missing SRAM instance power_ram\[2\]'
+expect_refused missing_sram 'missing SRAM instance power_ram\[2\]'
 
 copy_reports garbled_line
 sed -i '/g_beam\[1\]\.hist_ram/s/ [0-9.-]* *$/ 0.3x1/' "$out/garbled_line/sram_clock_slow.txt"
-expect_failure garbled_line 'cannot parse the SRAM line'
+expect_refused garbled_line 'cannot parse the SRAM line'
 
 copy_reports missing_corner
 rm "$out/missing_corner/sram_clock_typ.txt"
-expect_failure missing_corner 'no report for the typ corner'
+expect_refused missing_corner 'no report for the typ corner'
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bad_input_summary

@@ -12,25 +12,9 @@ set -u
 build=${1:-build/flow}
 out=$build/tests/scan
 mkdir -p "$out"
-passed=0
-failed=0
-
-# $1 label, $2 pattern the log must show, rest the check
-expect_failure() {
-  local label=$1
-  local pattern=$2
-  shift 2
-  if "$@" > "$out/$label.log" 2>&1; then
-    echo "WRONG $label: the check passed a broken chain"
-    failed=$((failed + 1))
-  elif grep -q -E "$pattern" "$out/$label.log"; then
-    echo "OK    $label: $(grep -m1 -E "$pattern" "$out/$label.log")"
-    passed=$((passed + 1))
-  else
-    echo "WRONG $label: the check stopped without judging the chains, log in $out/$label.log"
-    failed=$((failed + 1))
-  fi
-}
+bad_input="a broken chain"
+must_judge="the chains"
+. tests/lib/expect_failure.sh
 
 for break in cut swap; do
   if ! STITCH_DB=$build/stitch.odb BROKEN_DB=$out/$break.odb BREAK=$break \
@@ -46,5 +30,4 @@ for break in cut swap; do
     env CHECK_DB="$out/$break.odb" CHECK_CHAINS=1 FLOW_BUILD="$build" openroad -no_splash -exit scripts/check_floorplan.tcl
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bad_input_summary
