@@ -73,12 +73,14 @@ ci: model bench eco_model eco_ci verdict_fails reset-xsim reset-xsim-fails place
 # Each level's verdict comes from scripts/verdict.py:
 # PASS, OPEN when every failure stands under its row in signoff/pending,
 # else FAIL; the last line gives both, and the target fails on a FAIL.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures;
+# SIGNOFF_ARGS=--release makes each level's run a release run.
+# make signoff_chip and make signoff_errmax run one level each.
 comma := ,
 PROJECT_CHECKS = $(subst $(eval) ,$(comma),$(CLOCK_CHECKS) hold_area l_util check_routed check_chains scan_shift reset_xsim)
 
 # $(1) level, $(2) configuration, $(3) run folder, $(4) database of the chains
-level_signoff = rm -rf build/verdict/$(1) && mkdir -p build/verdict/$(1); \
+level_signoff = rm -rf build/verdict/$(1) build/verdict/$(1).txt && mkdir -p build/verdict/$(1); \
 	signoff run $(2) -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1); \
 	$(MAKE) --no-print-directory VERDICT_DIR=build/verdict/$(1) level_checks LEVEL_FLOW=$(3); \
 	scripts/run_check.sh build/verdict/$(1) check_chains env CHECK_DB=$(4) CHECK_CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl; \
@@ -92,10 +94,16 @@ level_signoff = rm -rf build/verdict/$(1) && mkdir -p build/verdict/$(1); \
 level_checks:
 	@$(call backend_check_commands,$(LEVEL_FLOW))
 
-signoff: gds eco_flow
-	@$(call level_signoff,loksa_chip,$(CONFIG),$(FLOW_BUILD),$(FLOW_BUILD)/stitch.odb); \
-	$(call level_signoff,loksa_errmax,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb); \
-	chip=$$(tail -1 build/verdict/loksa_chip.txt | cut -d ' ' -f 2); \
+# One level each; make signoff runs them one after the other (no -j)
+.PHONY: signoff_chip signoff_errmax
+signoff_chip: gds
+	@$(call level_signoff,loksa_chip,$(CONFIG),$(FLOW_BUILD),$(FLOW_BUILD)/stitch.odb)
+
+signoff_errmax: eco_flow
+	@$(call level_signoff,loksa_errmax,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb)
+
+signoff: signoff_chip signoff_errmax
+	@chip=$$(tail -1 build/verdict/loksa_chip.txt | cut -d ' ' -f 2); \
 	errmax=$$(tail -1 build/verdict/loksa_errmax.txt | cut -d ' ' -f 2); \
 	case "$$chip $$errmax" in \
 	  "PASS PASS") overall=PASS ;; \

@@ -248,7 +248,7 @@ bad-input tests. Other
 targets: `make synth floorplan scan pdn place stitch cts route eco trim finish gds`
 for the stages (each reruns only when the content of its inputs changes),
 `make scan_shift check_chains` for the scan chains (`make scan_fails` for
-their bad-input tests), `make backend_checks` for the clock check in both modes at every corner,
+their bad-input tests), `make signoff_chip` and `make signoff_errmax` for one level of `make signoff` each (`SIGNOFF_ARGS=--release` for release runs), `make backend_checks` for the clock check in both modes at every corner,
 the hold-buffer and utilization checks and the floorplan check on the
 routed database (`make backend_checks_fails` for the bad-input tests of the
 clock check in both modes, the hold-buffer and utilization checks and the
