@@ -84,6 +84,10 @@ r4     d79c876   release      0.000      0.000       +0.055  --         0      1
 v06    ece71ef   GDS          0.000      0.000       +0.053  0          0      1,684,894       chains within one; one Q at 368.6 fF
 r5     ece71ef   release      0.000      0.000       +0.053  --         0      1,684,894       --release on v06: SIGNOFF FAIL, electrical
 v07    b05d809   GDS          0.000      0.000       +0.053  0          --     --              scan wire costed, buffered; no sign-off yet
+e23    19764dd   GDS          0.000      0.000       +0.076  0          0      1,674,635       make gds, empty build folder; = e22
+s13    70d8ac5   release      0.000      0.000       +0.076  --         0      1,674,635       make signoff_chip --release: PASS; OPEN
+v08    70d8ac5   GDS          0.000      0.000       +0.051  0          --     --              make eco_flow on e23, v07's scripts
+r6     70d8ac5   release      0.000      0.000       +0.051  --         0      1,685,039       --release on v08: SIGNOFF PASS, 31; rel. 1.2
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -106,4 +110,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e21: ECO routing with the unchanged clock wires held fixed",
 "e22 and r3: rebuild of layout e16 and release 1.1",
 "v01 and v02: ECO revision 1 on the finished database of release 1.1",
-"v04 to v06, s12, k01, r4 and r5: ECO revision 1 placed at legal places, and release 1.2".
+"v04 to v06, s12, k01, r4 and r5: ECO revision 1 placed at legal places, and release 1.2",
+"e23, s13, v08 and r6: both levels built anew and signed off".

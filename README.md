@@ -18,13 +18,15 @@ a 64-lead pad ring.
 
 ![Routed layout of e22, the layout of e15 and e16](runs/e15_routed_small.png)
 
-The ECO revision 1 layout, v06: [runs/v06_routed_small.png](runs/v06_routed_small.png).
+The ECO revision 1 layout of release 1.2, v08: [runs/v08_routed_small.png](runs/v08_routed_small.png).
 
 Release 1.1 is layout e16, built again as e22 from an empty build folder
 (`make gds` of c479477, whose flow is e16's). Every figure that the flow
 printed on the way equals e16's, and the targets below are e16's and
 e22's. ECO revision 1 (section below) is a functional ECO on release 1.1's
-finished database. The CI runs of this work are given under Status.
+finished database; release 1.2 is that ECO on release 1.1's layout, built
+again from an empty build folder as e23 and v08. The CI runs of this work
+are given under Status.
 
 ## Targets
 
@@ -59,6 +61,22 @@ its 703.08 um notch, is 3.987 mm2. Power is 75.5 mW on the workload at
 the typical corner (s11, r3).
 
 ## Status
+
+Release 1.2 is commit 70d8ac5 (tag release-1.2): ECO revision 1, layout
+v08 (`make eco_flow` on e23, which is `make gds` of release 1.1's flow from
+an empty build folder and equals e22 in every figure that the flow prints).
+Its release run r6 (`signoff run signoff/loksa_errmax.toml --release -j 8`
+on v08) ended `SIGNOFF PASS loksa_errmax: 31 passed; not applicable:
+rebuilt, levels, faults`, with DRC after 2531 s, LVS 26 of 26, frozen 7 of
+7, goals 6 of 6 and record 19 of 19. The project's checks on v08 pass but
+for beam 0's listed SRAM leads (0.030 and 0.029 ns at slow), so
+scripts/verdict.py gives `VERDICT OPEN loksa_errmax: every failure is
+listed`. The release 1.1 level, judged again on e23 by `make signoff_chip
+SIGNOFF_ARGS=--release` (s13), gave `SIGNOFF PASS loksa_chip: 30 passed`
+and `VERDICT OPEN loksa_chip` on the same listed leads. By the rule of
+`make signoff` the two give `VERDICT OPEN`; `make signoff` was not run as
+one command (runs record "e23, s13, v08 and r6"). The figures of the ECO
+section are v08's and r6's, at 70d8ac5.
 
 Release 1.1 is commit 564ad43 (tag release-1.1), on layout e22, which is
 e16's layout built again. Its release run r3 (`signoff run
@@ -115,7 +133,8 @@ Open:
 - Beam 0's two SRAMs lead the flops by 0.027 and 0.026 ns at slow (e16 and
   e22, as e15) instead of 0.20 +- 0.05 (review finding C2). The miss stands
   in signoff/pending with its figure and cause, so `make signoff` ends
-  OPEN. Six attempts are recorded (runs records e13 to e15, e16 to e20 and
+  OPEN. ECO revision 1 keeps the tree and the miss (v08: 0.030 and 0.029
+  ns), under its own row. Six attempts are recorded (runs records e13 to e15, e16 to e20 and
   e21): a move to any free-tree net (e14), a branch of buffers (e17), of
   inverters (e18, e19), late leaves in the trim (e20) and fixed clock wires
   (e21). e19 reached leads of 0.174 and 0.135 ns but missed skew (0.652 ns),
@@ -128,49 +147,43 @@ Open:
   and write into a buffer that is held, and its settings copy is reloaded
   before the last cell of the ensemble before it is written (design review
   E2, which ECO revision 1 closes for ERR_MAX only).
-- The reference model never clears STATUS.CFG_ERR at an accepted commit, as
-  interface specification section 3.6 asks; no release 1.1 case reads it
-  after such a commit (the ECO's err_screen case tests the clearing on the
-  RTL).
+- Release 1.1's reference model never clears STATUS.CFG_ERR at an
+  accepted commit, as interface specification section 3.6 asks; no
+  release 1.1 case reads it after such a commit. The ECO's patched model
+  clears it from 381cb7e (release 1.2), with a unit test that fails on the
+  unpatched model; release 1.1's model is frozen and keeps the miss.
 - No ECO test loses the reset of ERR_MAX's committed or ensemble copies
   alone: every ensemble after a reset needs a commit, which overwrites
-  them.
-- ECO revision 1 is not released, and release 1.2 is not named. Its
-  layout v06 meets setup, hold, slew, fanout, the clock targets and the
-  chain lengths, but one start flop's output, a lane flop's Q that the new
-  scan hook-up joined to a new flop in the register file 396 um away,
-  carries 368.6 fF at slow against 300 (r5; listed in signoff/pending).
-  The scripts of b05d809 cost a new flop's place in a chain by the wire
-  that it adds and buffer scan connections over 150 um. Their layout v07
-  has no capacitance or slew miss in the flow's own finishing report and
-  passes the project's checks but the listed leads (runs record "v04 to
-  v06", section 7); no sign-off run of v07 has been made.
-- The layout before it, v05, passed the ECO's release run r4 (`SIGNOFF
-  PASS loksa_errmax: 31 passed`), but its chains end at 2945, 2944, 2943
-  and 2942 flops, and the floorplan check holds them within one; it is not
-  released either.
-- `make signoff` has not run to its end on the ECO: its one run (s12) ran
-  the two levels side by side beside two other sign-off runs and ran out
-  of memory. The verdicts below come from the release runs and the
-  project's checks run by the target's own commands.
+  them, and the bench may not reach inside the design to read them.
+- `make signoff` has not run to its end as one command. Its two levels
+  ran this time one by one as `make signoff_chip` (s13) and as the
+  commands of `make signoff_errmax` given by hand beside each other (r6
+  and v08's checks); the earlier run s12 ran both levels side by side
+  beside two other sign-off runs and ran out of memory.
+- v08's first ECO round, before repair, reads setup -1.784 ns (TNS -23.52)
+  at slow, while v07's record gives -1.858 ns (TNS -23.8) for the same
+  scripts on the same start; v07's logs are gone and the cause was not
+  traced. Both finish with setup met and hold within 0.002 ns.
 - The placement of the ECO still moves its new flops up to 437 um from
-  their aims (194 um on average): runs of 35 free sites, which a scan flop
-  needs, are rare in the register file and transform areas, and no start
-  cell may move.
+  their aims (194 um on average, v06): runs of 35 free sites, which a scan
+  flop needs, are rare in the register file and transform areas, and no
+  start cell may move.
 - Repeated code that `duplicates` lists and that was left: the ECO repair
   script's opening and DRC marker count follow flow/eco.tcl and
   flow/eco_route.tcl, the ECO placement's mean of pin places follows
-  flow/route.tcl (release 1.1's flow, frozen), and the verdict's bad-input
-  cases repeat one shape.
+  flow/route.tcl (release 1.1's flow, frozen), the verdict's bad-input
+  cases repeat one shape, and the RTL's repeated shapes (frozen).
 - Detailed routing started at -0.462 ns after global-route repair (the route
-  stage of e09, e13 and e16), not within the 0.1 ns that the flow aims for;
-  the ECO's rounds closed the rest.
-- Four mutants in control logic survive (r03). Each changes no output that
-  a pin can show, for the reasons given in the run record.
+  stage of e09, e13, e16, e22 and e23), not within the 0.1 ns that the flow
+  aims for; the ECO's rounds closed the rest.
+- Four mutants in control logic survive (r03), and four in the ECO's
+  bench (16 of 20). Each of r03's changes no output that a pin can show,
+  for the reasons given in the run record.
 - The latest flop of e15 arrives 0.029 ns earlier than e13's with the same
   late leaves left by the ECO; the cause was not traced.
 - The testbench's hook 7 message reads "estimated previous the next window
-  opened"; release 1.1's bench is frozen and keeps it.
+  opened"; release 1.1's bench is frozen and keeps it, and the ECO's
+  patched bench reads "estimated before" (381cb7e).
 
 ## ECO revision 1
 
@@ -181,7 +194,7 @@ and the flow stay as they are, the RTL, model, case and testbench changes
 are patches in eco/, and the ECO's stages (`make eco_flow`, eco/) start from
 build/flow/final.odb. Its sign-off configuration is
 signoff/loksa_errmax.toml, with the chip's limits, a [frozen] table on the
-start database and its own goals. Release 1.2 is not named (Status, Open).
+start database and its own goals. Release 1.2 is this ECO (Status).
 
 The ECO's stages: synthesis of the patched RTL by the frozen script; the
 functional patch (the changed endpoints' cones and the new registers
@@ -192,43 +205,47 @@ with room, or on new buffers, at the legal places; scan hook-up within one
 flop of balance; routing of the changed nets with antenna diodes; two
 rounds of extraction and repair; finishing and GDS.
 
-The ECO's own targets are given below with the run and commit. v06 is
-`make eco_flow` at ece71ef on e22's finished database; r5 is its release
-run (`signoff run signoff/loksa_errmax.toml --release -j 8`), and the
-project's checks ran on v06 by the commands of `make signoff`.
+The ECO's own targets are given below with the run and commit. v08 is
+`make eco_flow` at 70d8ac5 on e23's finished database (release 1.1's
+layout built again); r6 is its release run (`signoff run
+signoff/loksa_errmax.toml --release -j 8`), and the project's checks ran
+on v08 by the commands of `make signoff_errmax`.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs, 13.9 s of simulation | eco bench | 55c2f48 |
-| Coverage (lines, branches) | 90% | 99.61%, 98.73% | eco bench | 55c2f48 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | eco bench | 55c2f48 |
-| Functional patch proved | every endpoint | 26,124 of 26,124 endpoints equal to the patched netlist; equivalence 6 of 6 items | v02, r5 | 6892cf8, ece71ef |
-| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r5 | ece71ef |
-| Cells added (goal cells_added) | at most 1,011 | 871 (674 of the patch, 22 tree buffers, 8 SRAM-input buffers, repair cells and diodes); 218 removed by name | r5 | ece71ef |
-| Nets rerouted (goal nets_rerouted) | at most 3,500 | 2,406 | r5 | ece71ef |
-| Setup at slow | slack >= 0 | met in both modes; the result SRAM's data inputs at +0.442 ns (clock check); the lockup latch reads 0.000 ns by time borrowing | v06, r5 | ece71ef |
-| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.053 ns at fast (r5), +0.193 ns at slow (v06) | v06, r5 | ece71ef |
-| Slew, capacitance, fanout | within the limits | one miss: a lane flop's Q at 368.6 fF slow, 331.6 fF typical, against 300 (listed) | r5 | ece71ef |
-| Scan chains | within one flop | 2944, 2944, 2943, 2943 flops; scan shift through all four passes | v06 | ece71ef |
-| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.727 ns slow, 1.857 typical, 1.337 fast | v06 | ece71ef |
-| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.561 ns slow, 0.428 typical, 0.347 fast, both modes | v06 | ece71ef |
-| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.028 and 0.027 ns, listed as in release 1.1 | v06 | ece71ef |
-| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.73% | v06 | ece71ef |
-| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v06 | ece71ef |
+| Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs, 14.8 s of simulation | r6 | 70d8ac5 |
+| Coverage (lines, branches) | 90% | 99.61%, 98.73% | r6 | 70d8ac5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | r6 | 70d8ac5 |
+| Functional patch proved | every endpoint | 26,124 of 26,124 endpoints equal to the patched netlist (patch stage); equivalence 6 of 6 items against the synthesized patched RTL | v08, r6 | 70d8ac5 |
+| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r6 | 70d8ac5 |
+| Cells added (goal cells_added) | at most 1,011 | 881 (674 of the patch, 22 tree buffers, 8 scan buffers, 8 SRAM-input buffers, repair cells and diodes); 218 removed by name | r6 | 70d8ac5 |
+| Nets rerouted (goal nets_rerouted) | at most 3,500 | 2,401 | r6 | 70d8ac5 |
+| Setup at slow | slack >= 0 | met in both modes at every corner; the result SRAM's data inputs at +0.657 ns (clock check); the lockup latch reads 0.000 ns by time borrowing | v08, r6 | 70d8ac5 |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.051 ns at fast, +0.190 ns at slow | r6 | 70d8ac5 |
+| Slew, capacitance, fanout | within the limits | no pin over, both modes, every corner; worst fanout 8 | r6 | 70d8ac5 |
+| DRC and LVS | clean | DRC 3 of 3 items (2531 s), LVS 26 of 26 | r6 | 70d8ac5 |
+| Scan chains | within one flop | 2944, 2944, 2943, 2943 flops; scan shift through all four passes | v08 | 70d8ac5 |
+| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.728 ns slow, 1.858 typical, 1.338 fast | v08 | 70d8ac5 |
+| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.564 ns slow, 0.431 typical, 0.348 fast, both modes | v08 | 70d8ac5 |
+| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.030 and 0.029 ns, listed as in release 1.1 | v08 | 70d8ac5 |
+| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.73% | v08 | 70d8ac5 |
+| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v08 | 70d8ac5 |
 
-Verdict of the ECO level on v06: r5 ended `SIGNOFF FAIL loksa_errmax (not
-signed off): 30 passed; failed: electrical`, after DRC (3 of 3 items, 2133
-s), LVS (26 of 26), mutants, record (19 of 19), goals (6 of 6), frozen (7 of
-7), slack (42 of 42) and clocks (16 of 16) had passed. The one failure is
-the capacitance miss above, which was listed in signoff/pending only after
-r5 had started; a release run fails on any open item in any case. From
-r5's report and the project's checks on v06, scripts/verdict.py gives
-`VERDICT FAIL loksa_errmax`, and the ECO is not signed off. The layout
-before it, v05, passed its release run r4 (`SIGNOFF PASS loksa_errmax: 31
-passed`, DRC after 3062 s) but fails the project's chain-length check.
+Verdict of the ECO level on v08: r6 ended `SIGNOFF PASS loksa_errmax: 31
+passed; not applicable: rebuilt, levels, faults`, and with v08's project
+checks scripts/verdict.py gives `VERDICT OPEN loksa_errmax: every failure
+is listed: loksa_errmax/clock/func/slow/lead/u_core.g_beam[0].*`. Release
+1.2 is named on it (Status). Power is 76.0 mW on the workload at typical
+and IR drop 1.45% (r6).
 
-The runs v04 to v06 and their sign-off are recorded in runs record "v04 to
-v06"; v02's setup miss (-0.542 ns), clock slew and fanout misses, which
+Earlier layouts of the ECO, not released: v06 (ece71ef) failed its
+release run r5 on one capacitance miss, a lane flop's Q at 368.6 fF
+against 300, which the scan hook-up of b05d809 removed (v07, v08); v05
+passed its release run r4 but its chains (2945 to 2942) miss the
+project's one-flop balance.
+
+v08 and r6 are recorded in runs record "e23, s13, v08 and r6"; the runs
+v04 to v06 and their sign-off in runs record "v04 to v06"; v02's setup miss (-0.542 ns), clock slew and fanout misses, which
 came from cells placed up to 451 um from their logic and pins joined to
 full nets, are in runs record "v01 and v02".
 
