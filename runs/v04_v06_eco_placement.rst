@@ -279,5 +279,6 @@ beam 0's leads 0.031 and 0.030 ns (the listed miss), the result SRAM's
 setup +0.558 ns; the other corners and the shift mode pass; chains 2944,
 2944, 2943, 2943; scan shift through all four chains and the four-state
 reset simulation pass; hold buffer area 2.01%; utilization of the L 64.73%.
-No sign-off run of v07 was made in this work; it is the next step
-towards release 1.2.
+No sign-off run of v07 was made. Its scripts were run again as v08 on a
+rebuilt start, which passed its release run r6 and became release 1.2
+(runs record "e23, s13, v08 and r6").
