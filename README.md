@@ -115,9 +115,10 @@ mode: their worst hold slack is +0.081 ns at fast and their setup slack
 over 17 ns (the clock check of e22; specification section 7.2).
 
 CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed at
-564ad43 in 15 min 31 s, at cb83923 in 15 min 52 s and at e450962 in 11 min
-14 s, each beside other runs on the same machine; the commits after
-e450962 changed records and documents only. It runs the patched model's checks and `signoff run
+564ad43 in 15 min 31 s, at cb83923 in 15 min 52 s, at e450962 in 11 min
+14 s and at 70d8ac5 (release 1.2) in 12 min 37 s, each beside other runs
+on the same machine; the commits after 70d8ac5 changed records and
+documents only. It runs the patched model's checks and `signoff run
 signoff/loksa_errmax.toml --only lock,design,bench` as well.
 
 Closed: the specification, the reference model, the RTL of every unit with
