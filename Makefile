@@ -67,15 +67,17 @@ reset-xsim-fails: synth
 ci: model bench eco_model eco_ci verdict_fails reset-xsim reset-xsim-fails place early check_floorplan check_floorplan_fails
 
 # The whole chain from a clean checkout to GDS, release 1.1 and ECO
-# revision 1, then for each level the sign-off command and the project's own
-# checks. Every one runs, one level after the other: a sign-off run of this
-# design held up to 21 GB, and four at once ran out of the machine's 47 GB.
+# revision 2, then for each level the sign-off command and the project's own
+# checks. Every one runs. Once release 1.1's GDS is built, the chip level's
+# sign-off run and the ECO flow go side by side, and the ECO level's run
+# follows: a sign-off run of this design held up to 21 GB, and four at once
+# ran out of the machine's 47 GB.
 # Each level's verdict comes from scripts/verdict.py:
 # PASS, OPEN when every failure stands under its row in signoff/pending,
 # else FAIL; the last line gives both, and the target fails on a FAIL.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures;
 # SIGNOFF_ARGS=--release makes each level's run a release run.
-# make signoff_chip and make signoff_errmax run one level each.
+# make signoff_chip and make signoff_eco2 run one level each.
 comma := ,
 PROJECT_CHECKS = $(subst $(eval) ,$(comma),$(CLOCK_CHECKS) hold_area l_util check_routed check_chains scan_shift reset_xsim)
 
@@ -94,23 +96,26 @@ level_signoff = rm -rf build/verdict/$(1) build/verdict/$(1).txt && mkdir -p bui
 level_checks:
 	@$(call backend_check_commands,$(LEVEL_FLOW))
 
-# One level each; make signoff runs them one after the other (no -j)
-.PHONY: signoff_chip signoff_errmax
+# One level each
+.PHONY: signoff_chip signoff_eco2
 signoff_chip: gds
 	@$(call level_signoff,loksa_chip,$(CONFIG),$(FLOW_BUILD),$(FLOW_BUILD)/stitch.odb)
 
-signoff_errmax: eco_flow
-	@$(call level_signoff,loksa_errmax,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb)
+signoff_eco2: eco_flow
+	@$(call level_signoff,loksa_eco2,$(ECO_CONFIG),$(ECO_FLOW),$(ECO_FLOW)/final.odb)
 
-signoff: signoff_chip signoff_errmax
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j 2 signoff_chip eco_flow
+	$(MAKE) --no-print-directory signoff_eco2
 	@chip=$$(tail -1 build/verdict/loksa_chip.txt | cut -d ' ' -f 2); \
-	errmax=$$(tail -1 build/verdict/loksa_errmax.txt | cut -d ' ' -f 2); \
-	case "$$chip $$errmax" in \
+	eco2=$$(tail -1 build/verdict/loksa_eco2.txt | cut -d ' ' -f 2); \
+	case "$$chip $$eco2" in \
 	  "PASS PASS") overall=PASS ;; \
 	  "PASS OPEN"|"OPEN PASS"|"OPEN OPEN") overall=OPEN ;; \
 	  *) overall=FAIL ;; \
 	esac; \
-	echo "VERDICT $$overall: loksa_chip $${chip:-none}, loksa_errmax $${errmax:-none}"; \
+	echo "VERDICT $$overall: loksa_chip $${chip:-none}, loksa_eco2 $${eco2:-none}"; \
 	[ $$overall != FAIL ]
 
 # The verdict must refuse a miss with no row, a failure without a keyed miss,

@@ -1,17 +1,18 @@
 # ============================================================================
-# eco.mk            ECO revision 1: patched sources and the ECO's targets
+# eco.mk            ECO revision 2: patched sources and the ECO's targets
 # ============================================================================
 #
 # Release 1.1 is frozen: rtl/, the flow scripts and the cases of tests/ stay
 # as they are, so that make rebuilds release 1.1 unchanged. Every change of
-# ECO revision 1 to the RTL, the model and the testbench is a patch in eco/,
-# applied here to a copy under build/eco/src. The bench cases of the ECO are
-# written by the patched model into that copy.
+# the ECO to the RTL, the model and the testbench is a patch in eco/, applied
+# here to a copy under build/eco/src: ECO revision 1's patches, then ECO
+# revision 2's. The bench cases of the ECO are written by the patched model
+# into that copy.
 
 ECO_BUILD   ?= build/eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_CONFIG  := signoff/loksa_errmax.toml
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/rev2_rtl.patch
+ECO_CONFIG  := signoff/loksa_eco2.toml
 
 .PHONY: eco_src eco_model eco_bench eco_ci
 
@@ -37,10 +38,10 @@ eco_model: eco_src
 
 # The part of the ECO's sign-off that CI runs
 eco_ci: eco_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/errmax_ci
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/eco2_ci
 
 eco_bench: eco_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/errmax_bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/eco2_bench
 
 # ----------------------------------------------------------------------------
 # ECO on release 1.1's finished database
