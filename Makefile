@@ -64,7 +64,8 @@ reset-xsim-fails: synth
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model bench eco_model eco_ci verdict_fails reset-xsim reset-xsim-fails place early check_floorplan check_floorplan_fails
+ci: model bench eco_model eco_ci verdict_fails reset-xsim reset-xsim-fails place early check_floorplan check_floorplan_fails \
+    check_chains chain_table_fails
 
 # The whole chain from a clean checkout to GDS, release 1.1 and ECO
 # revision 2, then for each level the sign-off command and the project's own

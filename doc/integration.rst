@@ -229,9 +229,14 @@ tied off in their wrappers, so the SRAMs have no test access of their own.
 
 The four chains are stitched by placement, grouped by clock domain, with a
 lockup latch (sg13g2_dllrq_1) where a chain changes domain or clock edge.
-The chains of e22 are listed
-below, from the chain report of its stitch stage. Chain 0 starts with falling-edge flops, and the first of them adds
-no shift cycle.
+
+.. begin of the chain table
+   Written by scripts/chain_table.py (make chain_table) from the chain
+   report of e24; not edited by hand.
+
+The chains of e24 are listed below, from the run's chain report.
+A chain that starts with falling-edge flops takes one shift cycle
+fewer than it has flops, since the first of them adds none.
 
 =====  =====  ============  =======  ======================================
 Chain  Flops  Shift cycles  Latches  Domains in chain order
@@ -242,8 +247,11 @@ Chain  Flops  Shift cycles  Latches  Domains in chain order
 3      2924   2924          0        core_clk
 =====  =====  ============  =======  ======================================
 
-One load of the longest chain takes 2925 cycles, 117.0 us at 25 MHz. The
-shift simulation passes through all four chains of e22's stitched
+One load of the longest chain takes 2925 cycles, 117.0 us at 25 MHz.
+
+.. end of the chain table
+
+The shift simulation passes through all four chains of e22's stitched
 database (the scan_shift target).
 
 6.3 Tester timing

@@ -101,3 +101,27 @@ eco_finish: eco_repair
 
 eco_gds: eco_finish
 	$(call run_stage,gds,$(FLOW_BUILD)/final.def flow/gds.py,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(FLOW_BUILD)/gds/sealring.gds && $(KLAYOUT) -zz -r flow/gds.py -rd build=$(FLOW_BUILD) -rd design=$(DESIGN),$(FLOW_BUILD)/final.gds)
+
+# ----------------------------------------------------------------------------
+# Hand-off of the ECO's layout
+# ----------------------------------------------------------------------------
+
+# The views, the SRAM clock table and the chain table of the released layout,
+# made by the chip level's targets on the ECO's folder. The hand-off takes
+# the ECO's GDS as finished (-o gds), so no stage of the frozen flow runs
+# there. The SRAM clock table reads final_typ.spef, which the ECO level's
+# clock checks write (make signoff_eco2). ECO_RUN names the layout run in the
+# documents.
+.PHONY: eco_handoff eco_sram_clock eco_chain_table eco_run_name
+
+eco_handoff: eco_flow
+	$(MAKE) --no-print-directory -o gds FLOW_BUILD=$(ECO_FLOW) handoff
+
+eco_sram_clock: eco_run_name
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RUN_NAME=$(ECO_RUN) sram_clock
+
+eco_chain_table: eco_run_name
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RUN_NAME=$(ECO_RUN) chain_table
+
+eco_run_name:
+	@if [ -z "$(ECO_RUN)" ]; then echo "give the ECO layout run's name as ECO_RUN"; exit 1; fi

@@ -206,3 +206,19 @@ sram_clock:
 # garbled line and a missing corner; it reads the reports of sram_clock
 sram_clock_fails:
 	tests/backend/sram_clock_fails.sh $(SRAM_CLOCK_REPORTS) $(SRAM_CLOCK_REPORTS)/sram_clock_fails
+
+# ----------------------------------------------------------------------------
+# Chain table of the integration notes
+# ----------------------------------------------------------------------------
+
+.PHONY: chain_table chain_table_fails
+
+CHAIN_TABLE_RUN ?= $(RUN_NAME)
+
+# Reads the run's chain report as it stands and runs no stage
+chain_table:
+	python3 scripts/chain_table.py --report $(FLOW_BUILD)/reports/scan_chains.txt --run $(CHAIN_TABLE_RUN)
+
+# The table must refuse a report with a chain removed and a garbled line
+chain_table_fails: stitch
+	tests/backend/chain_table_fails.sh $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/tests/chain_table
