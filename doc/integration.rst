@@ -185,6 +185,8 @@ at its pin, so the latency of pad and clock tree lies inside each port path.
 Ports                                 Clock       Func constraint
 ====================================  ==========  ======================================================
 SMP_D[15:0], SMP_VALID                smp_clk     Input delay 2.0 min, 14.0 max
+SPI_SCK                               spi_clk     Period 50.0, high 25.0 and low 25.0 (SCK high and
+                                                  low time 25 ns min)
 SPI_MOSI, SPI_CS_N                    spi_clk     Input delay 0 min, 20.0 max, from the falling edge
 SPI_MISO                              spi_clk     Output delay 0 min, 5.0 max (valid 20 ns after the
                                                   falling edge)
@@ -195,10 +197,11 @@ SPI_IRQ, ENS_READY                    core_clk    set_max_delay 8.0 from the las
 ====================================  ==========  ======================================================
 
 The board is taken to drive CLK as a sg13g2_buf_8 and every other input as
-a sg13g2_buf_4, and every output is loaded with 10 pF. Every clock has
-0.25 ns setup and 0.05 ns hold uncertainty, and cell and net delays are
-derated by 5% early and late. The reasons for each exception stand in the
-specification, section 9.3.
+a sg13g2_buf_4, and every output is loaded with 10 pF. At 10 pF an output
+pad's edge (10% to 90%) takes about 3.75 ns rising and 3.54 ns falling at the
+slow corner by the kit's tables. Every clock has 0.25 ns setup and 0.05 ns
+hold uncertainty, and cell and net delays are derated by 5% early and late.
+The reasons for each exception stand in the specification, section 9.3.
 
 6. Test
 =======

@@ -81,6 +81,8 @@ beyond the pin budgets.
 Rule                                                   Value
 =====================================================  =========
 SCK period                                             50 ns min
+SCK high time                                          25 ns min
+SCK low time                                           25 ns min
 SCK level when CS_N falls or rises                     low
 CS_N falling to first SCK rising edge                  25 ns min
 Last SCK falling edge to CS_N rising                   0 ns min
@@ -105,7 +107,8 @@ Bits      Meaning
 ========  =======================================================
 
 A complex sample is an I word followed by a Q word of the same beam. Words of
-other beams may come between them. The value -2048 is taken as -2047 in both
+other beams may come between them. The samples of one beam come at least
+250 ns apart (4 MS/s). The value -2048 is taken as -2047 in both
 components, so that no product reaches 2^23.
 
 Words are counted as below and never stop the chip.
@@ -134,14 +137,20 @@ the counters are held in reset then.
 While CTRL.RUN is 1, a ping starts on a rising edge of SYNC_IN (SYNC_EN = 1)
 or, with SYNC_EN = 0, when RUN is set and then every PING_PERIOD x 1024 core
 cycles (PING_PERIOD = 0 gives the first ping only). The timer counts from
-each of its ticks, including a tick that is ignored. A trigger that comes while a ping is active (from its start to
-its window closing and the lanes draining) is ignored and counted in
-MISSED_PINGS. Clearing RUN lets an active ping finish and ends the ensemble in
-progress, so that the next ping after RUN is set again is a first ping. If
-that ping was the ensemble's last, the ensemble ends normally.
+every trigger, including one that is ignored, so a set that turns SYNC_EN to
+0 is timed from the SYNC_IN edge that started its first ping. A trigger that
+comes while a ping is active (from its start to its window closing and the
+lanes draining) is ignored and counted in MISSED_PINGS. While RUN is 0,
+SYNC_IN edges and the timer make no trigger and are not counted. Clearing RUN
+lets an active ping finish and ends the ensemble in progress, so that the
+next ping after RUN is set again is a first ping. If that ping was the
+ensemble's last, the ensemble ends normally. An ensemble ended by clearing
+RUN before its last ping is neither estimated nor discarded, and is not
+counted in ENS_COUNT.
 
 The transmit outputs start at the first step boundary at least one cycle after
-the ping's start.
+the ping's start. A rising SYNC_IN edge at the pin starts its ping within 3
+core cycles, and the ping's transmit outputs within 8.
 
 A ping is made of four-cycle steps, counted by a phase counter that only
 RST_N resets. The transmit outputs change only at a step boundary.
@@ -157,8 +166,11 @@ TX_BLANK    1 from the ping's start until BLANK_LEN steps after TX_GATE falls
 ==========  ====================================================================
 
 The receive window opens when TX_BLANK falls. From then on every beam counts
-its complete samples. Let LONG_LAG = SHORT_LAG x LAG_MULT. Sample k of a beam
-(k = 0 for the first sample in the window) is at range index r = k - LONG_LAG.
+its complete samples. A sample is in the window when its Q word reaches the
+core at or after the CLK edge at which TX_BLANK falls. A word reaches the
+core 2 to 3 core cycles after the SMP_CLK edge that takes it. Let
+LONG_LAG = SHORT_LAG x LAG_MULT. Sample k of a beam (k = 0 for the first
+sample in the window) is at range index r = k - LONG_LAG.
 
 * Samples with r < 0 only fill the history, so that every lag product of the
   window uses a sample of the same ping.
@@ -170,7 +182,11 @@ its complete samples. Let LONG_LAG = SHORT_LAG x LAG_MULT. Sample k of a beam
 A beam's window closes after its sample with
 r = max(NUM_CELLS x CELL_LEN, G + BT_LEN) - 1 (without BT_EN, the first term
 alone). Later samples of that beam are counted in OUTWIN_COUNT. The ping ends
-when all four windows have closed and the lanes have drained.
+when all four windows have closed and the lanes have drained, within 48 core
+cycles after the Q word of the last window sample is taken at the pins.
+
+Every beam must deliver samples until its window closes. A ping whose samples
+stop stays active until they come, a core soft reset or RST_N.
 
 3.2 Lag products and range cells
 --------------------------------
@@ -206,8 +222,11 @@ the allowed settings, so no sum is clipped.
 When the last ping of an ensemble ends, the ensemble is estimated if the
 result buffer is released and the estimator is idle. Otherwise it is
 discarded, DROP_COUNT counts it, and IRQ_STATUS.ENS_DROPPED is set. The
-estimator and the transform use the settings with which the ensemble's pings
-ran, whatever the host has written or committed since.
+estimator is busy with an accepted ensemble until its last result word is
+written. STATUS.EST_BUSY falls before that, at the estimator's last hand-over
+to the transform (section 4.2). The estimator and the transform use the
+settings with which the ensemble's pings ran, whatever the host has written
+or committed since.
 
 For each cell and beam the sums are taken through the vectoring CORDIC below,
 which gives an angle A (16 bits, a full turn is 2^16) and a magnitude M.
@@ -245,10 +264,11 @@ amp < AMP_MIN is screened: its four velocities are written as -32768
 ----------------
 
 With BT_EN = 1 each ping has a bottom gate of BT_LEN samples starting at
-range index G. At a commit G is set to BT_START. For each beam the edge is the
-first range index in the gate with P(n) >= BT_THRESH x 256. From its edge to
-the gate's end the beam sums R1(n) in 41 bits, and the sum divided by 2^8
-(floor) goes through the CORDIC. The beam's velocity is
+range index G. G is set to BT_START when a committed set takes effect at an
+ensemble's first ping. For each beam the edge is the first range index in the
+gate with P(n) >= BT_THRESH x 256. From its edge to the gate's end the beam
+sums R1(n) in 41 bits, and the sum divided by 2^8 (floor) goes through the
+CORDIC. The beam's velocity is
 
    b = floor(A1 x LAG_MULT x VEL_SCALE / 65536), limited to -32767 to 32767
 
@@ -288,9 +308,12 @@ Word   Bits 63:0
 =====  ====================================================================
 
 When the last cell is written, ENS_READY rises, BUF_ENS takes the
-ensemble's number, and IRQ_STATUS.ENS_DONE is set. The buffer is then held:
+ensemble's number, and IRQ_STATUS.ENS_DONE is set. ENS_READY rises within
+400 + 30 x NUM_CELLS core cycles after the end of an accepted ensemble's last
+ping, bottom-track claims on the CORDIC included. The buffer is then held:
 no later ensemble writes it until the host writes CTRL.RELEASE, which lowers
-ENS_READY. Words beyond the last cell keep older contents.
+ENS_READY. A RELEASE while ENS_READY is 0 has no effect. Words beyond the last
+cell keep older contents.
 
 4. Registers
 ============
@@ -304,7 +327,8 @@ command. While it is shifted in, SPI_MISO shifts out a status byte.
 =========  ==============================================================
 Command    Frame after the command byte
 =========  ==============================================================
-0x01       Write register: address byte, then 16 data bits
+0x01       Write register: address byte, then 16 data bits. Bits after the
+           16 data bits are ignored
 0x02       Read register: address byte, one dummy byte, then 16 data bits
            out on MISO
 0x03       Read results: word address byte, one dummy byte, then 64 bits
@@ -349,7 +373,9 @@ Addr     Name            Access  Reset    Description
                                           CORE_RST (W1, reads 0); bit 3 SMP_RST (W1, reads 0);
                                           bit 4 RELEASE (W1, reads 0)
 0x02     STATUS          R       0x0000   bit 0 CFG_PENDING; bit 1 CFG_ERR; bit 2 EST_BUSY;
-                                          bit 3 BUF_HELD; bit 4 BT_LOCK; bit 5 PING_ACTIVE
+                                          bit 3 BUF_HELD; bit 4 BT_LOCK; bit 5 PING_ACTIVE.
+                                          EST_BUSY falls at most 16 core cycles before
+                                          ENS_READY rises
 0x03     IRQ_STATUS      R/W1C   0x0000   bit 0 ENS_DONE; bit 1 BT_DONE; bit 2 ENS_DROPPED;
                                           bit 3 SMP_ERROR (any LOST, MALFORMED or OUTWIN count)
 0x04     IRQ_ENABLE      R/W     0x0000   bits 3:0, as IRQ_STATUS
@@ -359,7 +385,8 @@ Addr     Name            Access  Reset    Description
 0x08     MALFORMED       R       0x0000   Malformed sample words, saturating
 0x09     OUTWIN_COUNT    R       0x0000   Samples outside a window, saturating
 0x0A     MISSED_PINGS    R       0x0000   Ping triggers ignored, saturating
-0x0B     ENS_COUNT       R       0x0000   Ensembles ended, including discarded ones
+0x0B     ENS_COUNT       R       0x0000   Ensembles that reached their last ping,
+                                          including discarded ones
 0x10     CELL_LEN        R/W     0x0010   Samples per cell; values below 4 become 4
 0x11     NUM_CELLS       R/W     0x0080   Cells, 1 to 128; 0 becomes 1, above 128 becomes 128
 0x12     SHORT_LAG       R/W     0x0010   Short lag in samples, 1 to 512; 0 becomes 1
@@ -388,8 +415,10 @@ Addr     Name            Access  Reset    Description
 0x41     BT_VEL_V        R       0x0000   Bottom velocity v
 0x42     BT_VEL_W        R       0x0000   Bottom velocity w
 0x43     BT_VEL_E        R       0x0000   Bottom error velocity
-0x44     BT_EDGE         R       0x0000   Smallest edge found in the last bottom gate
-0x45     BT_GATE         R       0x0000   Gate start of the next ping
+0x44     BT_EDGE         R       0x0000   Smallest edge found in the last bottom gate,
+                                          0 when no beam finds an edge
+0x45     BT_GATE         R       0x0000   Gate start that the last bottom-track result set
+                                          for the following ping
 0x46     BT_STATUS       R       0x0000   bit 0 LOCK; bits 7:4 edge found, one per beam
 =======  ==============  ======  =======  ===================================================
 
@@ -401,12 +430,15 @@ setting, the estimator, the lanes and the result buffer's hold. The write is
 acknowledged to the SPI target before the reset asserts, so it is not
 repeated. The SPI target is not reset. The sample FIFO is reset on both sides.
 The transmit outputs return to idle at the next step boundary. The reset lasts
-16 core cycles.
+16 core cycles. A write that sets CORE_RST has no other effect.
 
 Writing CTRL.SMP_RST resets the sample domain and both sides of the sample
-FIFO, and the pairing of I and Q words. Settings, sums and counters stay.
-Words that arrive meanwhile are lost and counted. SMP_CLK must run for the
-reset to end.
+FIFO, and the pairing of I and Q words. Settings, sums and counters stay. The
+reset also lasts 16 core cycles. After it, as after a core soft reset, the
+FIFO takes words again from the fifth rising SMP_CLK edge. Words that arrive
+meanwhile are lost and counted. SMP_CLK must run for the reset to end. The
+other bits of the write act as in any CTRL write, unless it also sets
+CORE_RST.
 
 CS_N high resets the SPI bit counter and shift registers. A completed request
 is held in a register that only RST_N resets, so CS_N can rise right after the
@@ -424,6 +456,11 @@ every flip-flop directly.
 SPI_IRQ is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. Writing a 1 to an
 IRQ_STATUS bit clears it; a new event in the same cycle wins. ENS_READY
 equals STATUS.BUF_HELD.
+
+SPI_IRQ and the STATUS and IRQ_STATUS bits follow their events within 3 core
+cycles. The event of a sample word is the cycle in which it reaches, or for a
+lost word would reach, the core (section 3.1). CFG_PENDING and CFG_ERR follow
+a commit within the 250 ns of section 4.1.
 
 5. Where requests meet
 ======================
@@ -462,10 +499,11 @@ RELEASE and an ensemble ending in one cycle     The ensemble ends first and is d
 6. ECO revision 1: error-velocity screen and revision register
 ================================================================
 
-Sections 1 to 5 describe release 1.1, the frozen design. ECO revision 1
-(release 1.2) adds the two registers below as a functional ECO on release
-1.1's finished layout. Everything in sections 1 to 5 stays true of ECO
-revision 1, except where this section adds to it.
+Sections 1 to 5 describe release 1.1, the frozen design, except in the two
+behaviours that section 7 repairs. ECO revision 1 (release 1.2) adds the two
+registers below as a functional ECO on release 1.1's finished layout.
+Everything in sections 1 to 5 stays true of ECO revision 1, except where this
+section adds to it and in those two behaviours.
 
 6.1 Registers
 -------------
@@ -473,7 +511,8 @@ revision 1, except where this section adds to it.
 =======  ==============  ======  =======  ===================================================
 Addr     Name            Access  Reset    Description
 =======  ==============  ======  =======  ===================================================
-0x0C     REVISION        R       0x0001   ECO revision of the chip; release 1.1 reads 0x0000
+0x0C     REVISION        R       note     ECO revision of the chip: 0x0001 on ECO revision 1,
+                                          0x0002 on ECO revision 2; release 1.1 reads 0x0000
                                           here, as an address that is not listed
 0x26     ERR_MAX         R/W     0x0000   Error velocity threshold, 0 to 32767; above 32767
                                           becomes 32767
@@ -492,7 +531,7 @@ at a core soft reset, as every register does (section 4.2).
 
 Section 3.4 gains a third screening rule. Let e be the cell's error velocity,
 row 3 of the transform, after its limit to -32767 to 32767. With ERR_MAX not
-0, a cell in which |e| > ERR_MAX is screened in the same way as by the
+0, a cell in which ``|e|`` > ERR_MAX is screened in the same way as by the
 correlation and amplitude rules: its four velocities are written as -32768
 (0x8000), and its correlations and amplitudes as computed. With ERR_MAX = 0
 no cell is screened on e. A cell that meets more than one rule is screened
@@ -500,6 +539,33 @@ once, with the same result word.
 
 | Examples with ERR_MAX = 100: e = 100 and e = -100 are kept; e = 101 and
   e = -101 are screened.
-| With ERR_MAX = 32767: no cell is screened on e, since |e| is at most 32767.
+| With ERR_MAX = 32767: no cell is screened on e, since ``|e|`` is at most 32767.
 
 Bottom-track results (section 3.5) are not screened on e.
+
+7. ECO revision 2: ensemble acceptance and soft-reset writes
+============================================================
+
+ECO revision 2 (release 1.3) repairs the two behaviours below as a functional
+ECO on release 1.1's finished layout, with ECO revision 1 in it. Sections 1
+to 6 describe ECO revision 2. REVISION (section 6.1) reads 0x0002. No
+register is added.
+
+7.1 Releases 1.1 and 1.2
+------------------------
+
+Releases 1.1 and 1.2 differ from ECO revision 2 in the two cases below. A
+late ensemble is one that ends after the estimator's last hand-over to the
+transform and before the last result word of the ensemble before it is
+written.
+
+==========================================  ======================================  ====================================
+Case                                        Releases 1.1 and 1.2                    ECO revision 2
+==========================================  ======================================  ====================================
+Late ensemble                               Accepted; its result words are          Discarded; DROP_COUNT counts it and
+                                            written into the buffer while it holds  IRQ_STATUS.ENS_DROPPED is set
+                                            the ensemble before it                  (section 3.4)
+CTRL write that sets SMP_RST, not CORE_RST  Resets the sample domain; RUN,          Also acts on RUN, COMMIT and
+                                            COMMIT and RELEASE have no effect       RELEASE as any CTRL write
+                                                                                    (section 4.3)
+==========================================  ======================================  ====================================

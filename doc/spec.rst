@@ -643,8 +643,23 @@ TX_BEAM, TX_BLANK                                                          which
 SYNC_IN, RST_N in, SPI_IRQ and        set_max_delay 8.0                    Asynchronous by specification and synchronized
 ENS_READY out                         -ignore_clock_latency,               inside the chip
                                       set_false_path -hold
-Gray pointers of the sample FIFO,     set_max_delay 8.0,                   Synchronized crossings. The bound keeps the
-SPI request and acknowledge toggles   set_false_path -hold                 bits of one pointer within one core period
+Every synchronizer's first stage:     set_max_delay 8.0                    Synchronized crossings. The bound keeps the
+Gray pointers and lost-word count     -ignore_clock_latency,               bits of one pointer or count within one core
+of the sample FIFO, SPI request and   set_false_path -hold                 period
+acknowledge toggles, status and
+alive levels
+Sample FIFO words to core_clk         set_max_delay 8.0                    Read by core_clk only after the synchronized
+                                      -ignore_clock_latency,               write pointer shows them, at least two core
+                                      set_false_path -hold                 cycles after they were written
+SPI holding register (kind, address,  set_max_delay 8.0                    Taken by core_clk after its request toggle has
+data) to core_clk                     -ignore_clock_latency,               passed a synchronizer, and held until the next
+                                      set_false_path -hold                 frame
+SPI reply word to spi_clk             set_max_delay 8.0                    Loaded into the SPI shift register after its
+                                      -ignore_clock_latency,               toggle has passed a synchronizer, and held
+                                      set_false_path -hold                 until the next reply
+Core and sample soft resets to        set_max_delay 8.0                    The requests clear the sample domain's reset
+smp_clk                               -ignore_clock_latency,               synchronizers asynchronously, and are held for
+                                      set_false_path -hold                 16 core cycles
 Scan paths from one domain to a       set_max_delay 8.0                    A chain that changes domain passes a lockup
 scan flop of another (func mode       -ignore_clock_latency,               latch. The func mode never takes SCD (below)
 only)                                 set_false_path -hold

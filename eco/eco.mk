@@ -62,8 +62,9 @@ eco_flow: finish eco_src
 	  ECO_START_REPORTS=$(dir $(ECO_START))reports eco_gds
 	python3 eco/frozen_except.py --patch $(ECO_FLOW)/patch --config $(ECO_CONFIG)
 
+# Registers that synthesis merged keep the frozen netlist's name of the pair
 eco_synth:
-	$(call run_stage,synth,$(ECO_RTL) flow/synth.tcl,RTL_FILES="$(ECO_RTL)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl,$(FLOW_BUILD)/1_synth.v)
+	$(call run_stage,synth,$(ECO_RTL) flow/synth.tcl eco/register_names.py $(ECO_FROZEN_NETLIST),RTL_FILES="$(ECO_RTL)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl && python3 eco/register_names.py --gold $(ECO_FROZEN_NETLIST) --netlist $(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/1_synth.v)
 
 eco_start:
 	$(call run_stage,start,$(ECO_START) eco/start.tcl flow/eco_route.tcl,ECO_START=$(ECO_START) $(BACKEND_RUN) eco/start.tcl,$(FLOW_BUILD)/start_cells.txt)

@@ -10,24 +10,31 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
  
    localparam logic [7:0]  ADDR_ID         = 8'h00;
    localparam logic [7:0]  ADDR_CTRL       = 8'h01;
-@@ -345,6 +345,7 @@
+@@ -345,9 +345,14 @@
    logic [COPIES-1:0]   held_copy;
    logic                buf_held;
    logic                held_next;
 +  logic                ens_estimating;
++  logic                estimating_next;
  
    assign next_bits = limit_settings(staged, long_lag, shift);
  
-@@ -374,7 +375,7 @@
-           pending_bits[i] <= next_bits[i];
-         if (first_ping_start && pending_copy[i % COPIES])
-           active_bits[i] <= pending_bits[i];
--        if (ens_end && !est_busy && !held_copy[i % COPIES])
-+        if (ens_end && !est_busy && !ens_estimating && !held_copy[i % COPIES])
-           est_bits[i] <= active_bits[i];
++  // The copies that gate the estimator's settings copy also count an accepted
++  // ensemble until its last result word is written, so that a later
++  // ensemble's set never replaces the one its last cells are screened with
+   for (genvar k = 0; k < COPIES; k++) begin : g_copy
+     (* keep *)
+     always_ff @(posedge clk or negedge rst_n) begin
+@@ -358,7 +363,7 @@
+       end else begin
+         load_copy[k]    <= commit_step[1] & ~lag_refused;
+         pending_copy[k] <= accept | (cfg_pending & ~apply);
+-        held_copy[k]    <= held_next;
++        held_copy[k]    <= held_next | estimating_next;
        end
      end
-@@ -394,22 +395,27 @@
+   end
+@@ -394,22 +399,29 @@
    logic [15:0] ens_number;
    logic [15:0] drop_count;
  
@@ -38,6 +45,8 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
 +  // ensemble counts as in estimation until that word is written.
 +  assign ens_discard = ens_end & (buf_held | est_busy | ens_estimating);
 +  assign ens_accept  = ens_end & ~buf_held & ~est_busy & ~ens_estimating;
++
++  assign estimating_next = ens_accept | (ens_estimating & ~ens_written);
  
    // A RELEASE in the cycle of an ensemble's end still sees the buffer held
    assign held_next = ens_written | (buf_held & ~release_buffer);
@@ -60,7 +69,7 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
      end else begin
 -      est_start <= ens_accept;
 +      est_start      <= ens_accept;
-+      ens_estimating <= ens_accept | (ens_estimating & ~ens_written);
++      ens_estimating <= estimating_next;
  
        if (ens_accept)
          ens_number <= ens_count;

@@ -47,8 +47,8 @@ driver = "sg13g2_buf_4"
 
 # The specification's 10 pF board load on every output lies above the output
 # pads' own Liberty limits (max_capacitance 2.1 to 6.5 pF over the corners,
-# max_transition 1.2 ns), though inside their delay tables, which reach
-# 30 pF. The pads' outside pins are held to the tables' range instead.
+# max_transition 1.2 ns), though inside their delay tables, which end at
+# 15 pF. The pads' outside pins are held to the tables' range instead.
 [[timing.macro_pin]]
 name   = ["u_pad_SPI_MISO/pad", "u_pad_SPI_IRQ/pad", "u_pad_TX_CODE/pad", "u_pad_TX_GATE/pad",
           "u_pad_TX_BEAM_0/pad", "u_pad_TX_BEAM_1/pad", "u_pad_TX_BLANK/pad", "u_pad_ENS_READY/pad",

@@ -50,7 +50,7 @@ r3 measured the same figure again where both are named.
 | Hold buffer area | under 8% of cell area | 2.08% (delay cells on the tester's inputs and the ECO's shift-mode cells counted with them) | e16, e22 | 7db6084, c479477 |
 | Utilization of the L | 52% at the start | 51.1% sized, 58.3% placed, 64.47% routed | e16, e22 | 7db6084, c479477 |
 | Static IR drop per rail | at most 3% | VDD 1.44%, VSS 1.25% | s11, r3 | 7db6084, 564ad43 |
-| Slew, capacitance | within the Liberty limits | no pin over, both modes, every corner | s11, r3 | 7db6084, 564ad43 |
+| Slew, capacitance | within the Liberty limits | no pin over, both modes, every corner, except the twelve output pads, which are waived because the specified 10 pF load exceeds their Liberty limits but lies within their delay tables | s11, r3 | 7db6084, 564ad43 |
 | Global-route overflow, detailed-route violations | 0, 0 | 0, 0 | e16, e22 | 7db6084, c479477 |
 | DRC and LVS | clean | DRC: no marker counted; LVS passes | s11, r3 | 7db6084, 564ad43 |
 | Coverage (lines, branches) | 90% | 99.61%, 98.41% | s11, r3 | 7db6084, 564ad43 |
@@ -223,7 +223,7 @@ on v08 by the commands of `make signoff_errmax`.
 | Nets rerouted (goal nets_rerouted) | at most 3,500 | 2,401 | r6 | 70d8ac5 |
 | Setup at slow | slack >= 0 | met in both modes at every corner; the result SRAM's data inputs at +0.657 ns (clock check); the lockup latch reads 0.000 ns by time borrowing | v08, r6 | 70d8ac5 |
 | Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.051 ns at fast, +0.190 ns at slow | r6 | 70d8ac5 |
-| Slew, capacitance, fanout | within the limits | no pin over, both modes, every corner; worst fanout 8 | r6 | 70d8ac5 |
+| Slew, capacitance, fanout | within the limits | no pin over, both modes, every corner, except the twelve output pads, which are waived because the specified 10 pF load exceeds their Liberty limits but lies within their delay tables; worst fanout 8 | r6 | 70d8ac5 |
 | DRC and LVS | clean | DRC 3 of 3 items (2531 s), LVS 26 of 26 | r6 | 70d8ac5 |
 | Scan chains | within one flop | 2944, 2944, 2943, 2943 flops; scan shift through all four passes | v08 | 70d8ac5 |
 | Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.728 ns slow, 1.858 typical, 1.338 fast | v08 | 70d8ac5 |
