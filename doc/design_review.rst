@@ -213,10 +213,12 @@ E1    The screen compare joins the result word's      medium    The compare read
       longest path.                                             registers and their path are unchanged, and
                                                                 the SRAM's data inputs had 4.0 ns of setup
                                                                 slack at slow in e15.
-E2    The threshold of the cell in flight could       medium    The transform takes its own copy of ERR_MAX     No test reaches the six
-      change before its word 2c is written: the                 with each cell (15 flops), so each cell is      cycles; err_overlap (ERR_MAX
-      estimator is free, and its settings copy may              screened with its ensemble's value. The same    committed mid-ensemble,
-      be loaded for the next ensemble, about six                window in release 1.1 is listed as open in      estimation overlapping the
-      cycles before the buffer is held.                         the README.                                     next ensemble) covers the
-                                                                                                                rule
+E2    The threshold of the cell in flight could       medium    The transform takes its own copy of ERR_MAX     ECO bench est_tail (an
+      change before its word 2c is written: the                 with each cell (15 flops), so each cell is      ensemble's end swept in
+      estimator is free, and its settings copy may              screened with its ensemble's value. ECO         one-cycle steps over the end
+      be loaded for the next ensemble, about six                revision 2 closes the window: an accepted       of the previous one's
+      cycles before the buffer is held.                         ensemble counts as in estimation until its      estimation, from the pins;
+                                                                last result word is written, in the             it fails on ECO revision 1);
+                                                                acceptance and in the gates of the settings     err_overlap (ERR_MAX
+                                                                copy (interface specification, section 7).      committed mid-ensemble)
 ====  ==============================================  ========  ==============================================  ============================

@@ -58,11 +58,11 @@
       "+test=workload",
       "+test=bottom",
       "+test=core_reset",
-      "+test=smp_reset",
+      "+test=smp_reset +then=smp_ctrl",
       "+test=spi_reset",
       "+test=spi_phase +then=err_reset",
       "+test=long_cell",
-      "+test=est_overlap",
+      "+test=est_overlap +then=est_tail",
       "+test=mid_ensemble +then=err_overlap",
       "+test=hold +then=err_screen",
       "+test=counters",

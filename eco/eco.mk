@@ -11,7 +11,7 @@
 
 ECO_BUILD   ?= build/eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/rev2_rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/rev2_rtl.patch eco/rev2_model.patch eco/rev2_tb.patch
 ECO_CONFIG  := signoff/loksa_eco2.toml
 
 .PHONY: eco_src eco_model eco_bench eco_ci
