@@ -109,10 +109,12 @@ class Netlist:
             self.cells[name] = (cell["type"], cell["connections"])
             self.directions[name] = cell.get("port_directions", {})
         self.names = {}
+        self.labels = set()
         for name, net in sorted(module["netnames"].items(), key=lambda item: (item[1]["hide_name"], len(item[0]))):
             for index, bit in enumerate(net["bits"]):
                 label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
                 self.names.setdefault(bit, label)
+                self.labels.add(label)
 
     def kind(self, name):
         """comb, boundary or none (no output pin: fill, antenna, bond pad)"""

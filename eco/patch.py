@@ -139,10 +139,12 @@ class Patch:
             self.register_report.append([name, master, f"{reset_net} as on {reset}" if reset else f"{reset_net}, cone copied",
                                          f"{clock_net} from {source}" + (" inverted" if inverted else ""), clock])
 
-            # The output net keeps its RTL name where it has one
+            # The output net keeps its RTL name where it has one that no net of
+            # the start has (a register that took over a merged twin's loads
+            # finds that twin's net name there)
             q_bit = connections["Q"][0]
             q_name = self.new.netlist.names.get(q_bit, "")
-            if re.fullmatch(r"[A-Za-z][\w.\[\]]*", q_name):
+            if re.fullmatch(r"[A-Za-z][\w.\[\]]*", q_name) and q_name not in self.old.netlist.labels:
                 self.nets[q_bit] = db_name(q_name)
             else:
                 self.nets[q_bit] = f"eco_net_q_{len(self.nets) + 1}"
