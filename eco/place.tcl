@@ -576,6 +576,35 @@ puts $channel [join [lsort $changed] \n]
 close $channel
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_0.rpt
+
+# The incremental global route left one new two-pin net of ECO revision 2's
+# patch without guides (eco_net_325 in v09's first run), and the detailed
+# route then skipped it. A changed net without guides is made anew in this
+# session, so that a second incremental global route takes it up.
+set unguided {}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]] > 0} continue
+  lappend unguided $name
+}
+if {[llength $unguided]} {
+  puts "ECO: [llength $unguided] changed nets without guides, made anew: [join $unguided {, }]"
+  global_route -start_incremental
+  foreach name $unguided {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]]} { error "net $name has no guides and a port" }
+    set terms [$net getITerms]
+    foreach term $terms { $term disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach term $terms { $term connect $net }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_0b.rpt
+  foreach name $unguided {
+    if {[llength [[$block findNet $name] getGuides]] == 0} { error "net $name still has no guides" }
+  }
+}
+
 detailed_route -output_drc $reports/eco_drc_0.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40
 if {![design_is_routed]} { error "nets are left without a detailed route" }
 set channel [open $reports/eco_drc_0.rpt]
