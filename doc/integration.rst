@@ -10,10 +10,11 @@ Loksa-ADCP integration notes
 Loksa-ADCP is delivered as one flat hard block, ``loksa_chip``, which holds
 the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 2842.56 um on a side. ``make handoff`` makes the views below from a finished
-layout run. The current set comes from layout e22, release 1.1: a build of
-commit c479477 (the flow of e16's commit 7db6084) from an empty build
-folder, whose every flow figure equals e16's, with its release run r3.
-The misses of the project's clock check are listed in section 7.
+layout run, and ``make eco_handoff`` from the ECO's layout. The current set
+comes from layout v09, ECO revision 2 on release 1.1's finished layout
+(e24, which equals e16 and e22 in every flow figure), with its sign-off
+run r7. v09 is not released: it misses one capacitance limit (section 7). The misses of the project's clock check are listed in
+section 7.
 
 1. Hand-off views
 =================
@@ -29,23 +30,23 @@ runs again in that folder. The target fails when any view is missing, empty
 or cut short, and ``make handoff_fails`` shows that its check rejects a
 folder with one view removed and one left empty.
 
-The views, their sources and their sizes for e22 are given below.
+The views, their sources and their sizes for v09 are given below.
 
 ==================  ===========================  ==============================================  ==========
-View                File                         Made from                                       Size (e22)
+View                File                         Made from                                       Size (v09)
 ==================  ===========================  ==============================================  ==========
-Layout              gds/loksa_chip.gds           The run's final.gds, copied                     234.8 MB
-Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.64 MB
+Layout              gds/loksa_chip.gds           The run's final.gds, copied                     236.3 MB
+Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.61 MB
 Timing, slow        lib/loksa_chip_slow.lib      final.odb, slow views and SPEF, OpenSTA         24.5 kB
                                                  write_timing_model
 Timing, typical     lib/loksa_chip_typ.lib       As above, typical views and SPEF                24.5 kB
 Timing, fast        lib/loksa_chip_fast.lib      As above, fast views and SPEF                   24.5 kB
 Model constraints   lib/func_model.sdc           The func constraints without set_driving_cell   7.8 kB
-Gate netlist        netlist/loksa_chip.v         final.odb, write_verilog, physical-only cells   12.7 MB
+Gate netlist        netlist/loksa_chip.v         final.odb, write_verilog, physical-only cells   12.8 MB
                                                  and supply pads removed
-Power-aware         netlist/loksa_chip_pg.v      final.odb, write_verilog -include_pwr_gnd,      15.6 MB
+Power-aware         netlist/loksa_chip_pg.v      final.odb, write_verilog -include_pwr_gnd,      15.8 MB
 netlist                                          physical-only cells removed
-Parasitics          spef/loksa_chip_slow.spef,   The run's extraction of final.odb, scaled to    109.1 MB
+Parasitics          spef/loksa_chip_slow.spef,   The run's extraction of final.odb, scaled to    110.8 MB
                     _typ.spef, _fast.spef        each corner                                     each
 Constraints         sdc/func.sdc, sdc/shift.sdc  The mode constraints of the repository          7.9 kB,
                                                                                                  2.4 kB
@@ -54,7 +55,7 @@ Constraints         sdc/func.sdc, sdc/shift.sdc  The mode constraints of the rep
 1.2 Notes on the views
 ----------------------
 
-The GDS is the stream that the DRC and LVS of r3 read. The abstract has a
+The GDS is the stream that the DRC and LVS of r7 read. The abstract has a
 pin for every signal and supply bond pad (70 x 70 um on TopMetal2). VDD and
 VSS also carry power grid shapes on TopMetal1 and TopMetal2. Obstructions
 cover Metal1 to TopMetal2.
@@ -66,14 +67,13 @@ the bond pads and the antenna diodes. The gate netlist also leaves out the
 The parasitics are the flow's own OpenRCX extraction with the kit's rules,
 written once at nominal. Each corner's file is a copy whose capacitance unit
 is scaled (``*C_UNIT 1.12 PF`` slow, ``1.0 PF`` typical, ``0.88 PF`` fast), as
-the flow times every extracted run (the specification, section 9.1). The
-three files have the sizes of those that e15 wrote. They hold no parasitics
-for the nets between a bond pad and its pad cell, nor for the unconnected
-outputs of the clock tree's dummy loads (963 drivers in e08). r3 extracted
-its own parasitics, which are not part of the hand-off. The models of e22
+the flow times every extracted run (the specification, section 9.1). They
+hold no parasitics for the nets between a bond pad and its pad cell, nor for the unconnected
+outputs of the clock tree's dummy loads (963 drivers in e08). r7 extracted
+its own parasitics, which are not part of the hand-off. The models of v09
 read worst setup slack 0.000 ns at every corner (the lockup latch's
-time-borrowing path) and worst hold slack 0.189 ns slow, 0.128 ns typical
-and 0.076 ns fast in their own sessions.
+time-borrowing path) and worst hold slack 0.197 ns slow, 0.132 ns typical
+and 0.047 ns fast in their own sessions.
 
 Each timing model is written in an OpenROAD session that loads only the
 views and SPEF of its own corner, so that no delay of another corner enters
@@ -109,7 +109,8 @@ must set it first, or the clocks stay ideal.
 The clock arrival of each SRAM pin at the slow, typical and fast corners,
 its lead over the mean core flop, and the worst setup and hold slack at its
 inputs and outputs are given in the SRAM clock table, which is generated
-from the same run (``make sram_clock``).
+from the same run (``make sram_clock``, or ``make eco_sram_clock`` for the
+ECO's layout).
 
 2. Supplies
 ===========
@@ -157,8 +158,8 @@ The sample and SPI domains take their clock through a ``clock_mux``, which
 selects CLK while TEST_MODE is 1, so every flop runs from CLK in test. The
 core clock gates are opened by SCAN_EN. The distribution is described in
 the specification, section 7. The insertion delay from the CLK pin measured
-on e22 (clock check, extracted, board driver of drive 8) is 2.729 ns slow,
-1.859 ns typical and 1.338 ns fast.
+on v09 (clock check, extracted, board driver of drive 8) is 2.725 ns slow,
+1.856 ns typical and 1.336 ns fast.
 
 4. Resets
 =========
@@ -172,7 +173,7 @@ in reset. The soft resets are those of the interface specification, section
 
 While TEST_MODE is 1 the synchronizers are bypassed and RST_N reaches every
 flop directly (the specification, section 4.3). Recovery of the reset
-trees is met in both modes in r3, and so is removal, at every corner.
+trees is met in both modes in r7, and so is removal, at every corner.
 
 5. Board timing
 ===============
@@ -235,27 +236,27 @@ lockup latch (sg13g2_dllrq_1) where a chain changes domain or clock edge.
 
 .. begin of the chain table
    Written by scripts/chain_table.py (make chain_table) from the chain
-   report of e24; not edited by hand.
+   report of v09; not edited by hand.
 
-The chains of e24 are listed below, from the run's chain report.
+The chains of v09 are listed below, from the run's chain report.
 A chain that starts with falling-edge flops takes one shift cycle
 fewer than it has flops, since the first of them adds none.
 
 =====  =====  ============  =======  ======================================
 Chain  Flops  Shift cycles  Latches  Domains in chain order
 =====  =====  ============  =======  ======================================
-0      2925   2924          2        spi_clk falling, spi_clk, core_clk
-1      2925   2925          0        core_clk
-2      2924   2924          1        smp_clk, core_clk
-3      2924   2924          0        core_clk
+0      2944   2943          2        spi_clk falling, spi_clk, core_clk
+1      2944   2944          0        core_clk
+2      2944   2944          1        smp_clk, core_clk
+3      2944   2944          0        core_clk
 =====  =====  ============  =======  ======================================
 
-One load of the longest chain takes 2925 cycles, 117.0 us at 25 MHz.
+One load of the longest chain takes 2944 cycles, 117.8 us at 25 MHz.
 
 .. end of the chain table
 
-The shift simulation passes through all four chains of e22's stitched
-database (the scan_shift target).
+The shift simulation passes through all four chains of v09's finished
+database (the scan_shift check of ``make signoff``).
 
 6.3 Tester timing
 -----------------
@@ -279,14 +280,17 @@ The figures below rest on estimates.
   9.2).
 * The fast SRAM view is at -55 C against -40 C for the cells (section 1.2).
 
-The layout misses the target below in the project's clock check of e22
-(the runs table), and the miss stands in signoff/pending. The sign-off
-command's timing and electrical checks pass in r3.
+The layout misses the targets below, the first in the project's clock
+check of v09 and the second in the sign-off command's electrical check of
+r7 (the runs table). Both misses stand in signoff/pending. The sign-off
+command's timing checks pass in r7.
 
 ===============================  ==============================================
-Item                             Figure (e22, slow, extracted)
+Item                             Figure (v09, slow, extracted)
 ===============================  ==============================================
-Lead of beam 0's two SRAMs       0.027 and 0.026 ns against 0.20 +- 0.05 ns
+Lead of beam 0's two SRAMs       0.025 and 0.024 ns against 0.20 +- 0.05 ns
+Load of fanout9882/X, shift      305.3 fF against 300 fF
+mode
 ===============================  ==============================================
 
 The following was not run. No test patterns were generated and no fault

@@ -546,7 +546,7 @@ Bottom-track results (section 3.5) are not screened on e.
 7. ECO revision 2: ensemble acceptance and soft-reset writes
 ============================================================
 
-ECO revision 2 (release 1.3) repairs the two behaviours below as a functional
+ECO revision 2 repairs the two behaviours below as a functional
 ECO on release 1.1's finished layout, with ECO revision 1 in it. Sections 1
 to 6 describe ECO revision 2. REVISION (section 6.1) reads 0x0002. No
 register is added.

@@ -88,6 +88,11 @@ e23    19764dd   GDS          0.000      0.000       +0.076  0          0      1
 s13    70d8ac5   release      0.000      0.000       +0.076  --         0      1,674,635       make signoff_chip --release: PASS; OPEN
 v08    70d8ac5   GDS          0.000      0.000       +0.051  0          --     --              make eco_flow on e23, v07's scripts
 r6     70d8ac5   release      0.000      0.000       +0.051  --         0      1,685,039       --release on v08: SIGNOFF PASS, 31; rel. 1.2
+e24    3a2e8eb   GDS          0.000      0.000       +0.076  0          0      1,674,635       make gds, empty build folder; = e22
+v09    2b4bbc2-  placement    --         --          --      --         --     --              ECO rev. 2: one new net left unrouted
+v09    7919b73   GDS          0.000      0.000       +0.047  0          --     --              make signoff's ECO flow: ECO revision 2
+s14    7919b73   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff's chip level: PASS; OPEN
+r7     00ff207   sign-off     0.000      0.000       +0.047  --         --     --              ECO level, --record: electrical FAIL; DRC cut
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -111,4 +116,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e22 and r3: rebuild of layout e16 and release 1.1",
 "v01 and v02: ECO revision 1 on the finished database of release 1.1",
 "v04 to v06, s12, k01, r4 and r5: ECO revision 1 placed at legal places, and release 1.2",
-"e23, s13, v08 and r6: both levels built anew and signed off".
+"e23, s13, v08 and r6: both levels built anew and signed off",
+"e24, v09, s14 and r7: ECO revision 2 under one make signoff".

@@ -18,15 +18,17 @@ a 64-lead pad ring.
 
 ![Routed layout of e22, the layout of e15 and e16](runs/e15_routed_small.png)
 
-The ECO revision 1 layout of release 1.2, v08: [runs/v08_routed_small.png](runs/v08_routed_small.png).
+The ECO revision 2 layout v09 (not released): [runs/v09_routed_small.png](runs/v09_routed_small.png).
 
 Release 1.1 is layout e16, built again as e22 from an empty build folder
 (`make gds` of c479477, whose flow is e16's). Every figure that the flow
 printed on the way equals e16's, and the targets below are e16's and
 e22's. ECO revision 1 (section below) is a functional ECO on release 1.1's
 finished database; release 1.2 is that ECO on release 1.1's layout, built
-again from an empty build folder as e23 and v08. The CI runs of this work
-are given under Status.
+again from an empty build folder as e23 and v08. ECO revision 2 (section
+below) repairs two defects of releases 1.1 and 1.2 in a functional ECO on
+the same database, with ECO revision 1 in it; its layout v09 on e24 is
+not released yet (Status). The CI runs of this work are given under Status.
 
 ## Targets
 
@@ -62,30 +64,43 @@ the typical corner (s11, r3).
 
 ## Status
 
+ECO revision 2's layout, v09, is not released: its sign-off run r7 fails
+the electrical check on one net over its capacitance limit (305.3 fF
+against 300, at slow in the shift mode), which is listed in
+signoff/pending and needs a repair round. Release 1.2 stays the current
+release. `make signoff NUM_THREADS=7 SIGNOFF_ARGS=--record` was started on 7919b73
+with a build folder that held release 1.1's finished database (e24, `make
+gds` from an empty folder, equal to e22 in every figure that the flow
+prints) and ECO revision 2's synthesis. It built v09 beside the chip
+level's sign-off run (s14), and was stopped by hand once v09 was finished,
+while s14's DRC still ran, so that the ECO level's run could start at once.
+s14 ran to its end; the two levels' checks and verdicts were then given by
+hand by the commands of the levels' recipes (r7 and its checks beside
+s14). s14 ended `SIGNOFF PASS loksa_chip: 29 passed`, and with its checks scripts/verdict.py gave `VERDICT OPEN loksa_chip` on the listed SRAM leads. r7 had every check but DRC, goals and record done when this work stopped: 27 checks passed and electrical failed on one capacitance (below); its DRC, whose extra rules run on one core, had not ended after over 70 minutes, so r7 wrote no report and the ECO level has no verdict. The runs are recorded in
+runs record "e24, v09, s14 and r7". r7 is the first run of loksa_eco2, so
+it wrote that level's record in runs/signoff.csv instead of comparing with
+one, and the release bars (`--release`), which can't be applied in a
+recording run, were not applied at either level. The package map, the
+SRAM clock table, the integration notes' chain table and figures and the
+hand-off views (`make eco_handoff`) are all from v09. The figures of this
+section and of the ECO revision 2 section are v09's (7919b73) and r7's
+(00ff207).
+
 Release 1.2 is commit 70d8ac5 (tag release-1.2): ECO revision 1, layout
-v08 (`make eco_flow` on e23, which is `make gds` of release 1.1's flow from
-an empty build folder and equals e22 in every figure that the flow prints).
-Its release run r6 (`signoff run signoff/loksa_errmax.toml --release -j 8`
-on v08) ended `SIGNOFF PASS loksa_errmax: 31 passed; not applicable:
-rebuilt, levels, faults`, with DRC after 2531 s, LVS 26 of 26, frozen 7 of
-7, goals 6 of 6 and record 19 of 19. The project's checks on v08 pass but
-for beam 0's listed SRAM leads (0.030 and 0.029 ns at slow), so
-scripts/verdict.py gives `VERDICT OPEN loksa_errmax: every failure is
-listed`. The release 1.1 level, judged again on e23 by `make signoff_chip
-SIGNOFF_ARGS=--release` (s13), gave `SIGNOFF PASS loksa_chip: 30 passed`
-and `VERDICT OPEN loksa_chip` on the same listed leads. By the rule of
-`make signoff` the two give `VERDICT OPEN`; `make signoff` was not run as
-one command (runs record "e23, s13, v08 and r6"). The figures of the ECO
-section are v08's and r6's, at 70d8ac5.
+v08 on e23, with its release run r6 (`SIGNOFF PASS loksa_errmax: 31
+passed`) and `VERDICT OPEN loksa_errmax` on the listed SRAM leads; the
+release 1.1 level on e23 (s13) gave `SIGNOFF PASS loksa_chip` and `VERDICT
+OPEN loksa_chip` (runs record "e23, s13, v08 and r6"). It has the two
+defects that ECO revision 2 repairs (interface specification, section 7).
 
 Release 1.1 is commit 564ad43 (tag release-1.1), on layout e22, which is
 e16's layout built again. Its release run r3 (`signoff run
 signoff/loksa_chip.toml --release -j 6` on e22) ended `SIGNOFF PASS
 loksa_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
 its DRC after 2924 s and LVS 26 of 26 items; its record check compared
-e22's figures with runs/signoff.csv (s11, e16) and passed. The package map,
-the SRAM clock table, the integration notes and the hand-off views
-(`make handoff`) are all from e22.
+e22's figures with runs/signoff.csv (s11, e16) and passed. At 564ad43 the
+package map, the SRAM clock table, the integration notes and the hand-off
+views (`make handoff`) were all from e22.
 
 Verdict of `make signoff` for release 1.1: `VERDICT OPEN loksa_chip: every
 failure is listed: loksa_chip/clock/func/slow/lead/u_core.g_beam[0].*`.
@@ -95,8 +110,7 @@ which stand under their row in signoff/pending. This verdict was made by
 scripts/verdict.py from r3's report and the project's checks run on e22 by
 the same commands as the target; the same outcomes with an empty pending
 list give `VERDICT FAIL loksa_chip` (runs record e22 and r3). Release 1.1 is
-therefore not signed off at that row. A full `make signoff` of the two
-levels from a clean checkout has not run.
+therefore not signed off at that row.
 
 Release 1.0 (commit d0a639d, tag release-1.0) is layout e12, whose release
 run r2 passed the sign-off command, but whose skew at slow in the project's
@@ -115,18 +129,21 @@ mode: their worst hold slack is +0.081 ns at fast and their setup slack
 over 17 ns (the clock check of e22; specification section 7.2).
 
 CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed at
-564ad43 in 15 min 31 s, at cb83923 in 15 min 52 s, at e450962 in 11 min
-14 s and at 70d8ac5 (release 1.2) in 12 min 37 s, each beside other runs
-on the same machine; the commits after 70d8ac5 changed records and
-documents only. It runs the patched model's checks and `signoff run
-signoff/loksa_errmax.toml --only lock,design,bench` as well.
+564ad43 in 15 min 31 s, at 70d8ac5 (release 1.2) in 12 min 37 s, at
+0577bfb in 17 min 27 s and at 00ff207 in 20 min 36 s, each beside other
+runs on the same machine. It runs ECO revision 2's patched model and bench
+(`signoff run signoff/loksa_eco2.toml --only lock,design,bench`), the chain
+check on the stitched database and the chain table's bad-input test; the
+commits after 00ff207 changed records, documents and signoff/pending only.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
 four-state reset simulation of the gate netlist, the constraints of the func
 and shift modes, and the flow from synthesis to a filled GDS with the kit's
 seal ring. Setup, hold, recovery and removal are met in both modes at every
-corner, and no pin is over its slew or capacitance limit. Clock insertion
+corner, and no pin is over its slew or capacitance limit but the twelve
+output pads, waived against their Liberty limits at the specified 10 pF
+board load, which lies within their delay tables. Clock insertion
 is met at every corner with 0.77 ns to spare at slow, and skew at every
 corner in both modes.
 
@@ -142,12 +159,6 @@ Open:
   because its ECO rerouted an unchanged clock net of the estimator; e21's
   fixed wires stopped the ECO's route on two Metal2 shorts. None of them is
   merged.
-- Found by reasoning while writing ECO revision 1, not shown by a test: in
-  release 1.1 the estimator is free about six cycles before the result
-  buffer is held, so an ensemble that ends in that window could be accepted
-  and write into a buffer that is held, and its settings copy is reloaded
-  before the last cell of the ensemble before it is written (design review
-  E2, which ECO revision 1 closes for ERR_MAX only).
 - Release 1.1's reference model never clears STATUS.CFG_ERR at an
   accepted commit, as interface specification section 3.6 asks; no
   release 1.1 case reads it after such a commit. The ECO's patched model
@@ -156,11 +167,37 @@ Open:
 - No ECO test loses the reset of ERR_MAX's committed or ensemble copies
   alone: every ensemble after a reset needs a commit, which overwrites
   them, and the bench may not reach inside the design to read them.
-- `make signoff` has not run to its end as one command. Its two levels
-  ran this time one by one as `make signoff_chip` (s13) and as the
-  commands of `make signoff_errmax` given by hand beside each other (r6
-  and v08's checks); the earlier run s12 ran both levels side by side
-  beside two other sign-off runs and ran out of memory.
+- `make signoff` has not run to its end as one command. Of its five
+  starts in this work, the first stopped on `--release` with `--record`,
+  the second and fourth on faults of the ECO's patch and placement scripts
+  (fixed in 2b4bbc2 and 7919b73), the third on a sign-off run of the
+  second that was still running, and the fifth was stopped by hand after
+  its ECO flow had run and beside its chip level, for time (runs record
+  "e24, v09, s14 and r7").
+- ECO revision 2's layout v09 fails r7's electrical check on one pin:
+  fanout9882/X, a sg13g2_buf_1 of release 1.1's fanout tree whose net
+  (net9881) runs to six fanout buffers over 450 um, carries 305.3 fF at
+  slow in the shift mode (at most 300). Its pins are those of release 1.1
+  and no ECO script changed them, so the rise comes from the ECO's
+  routing beside or over the net; the cause was not traced further. The
+  miss stands in signoff/pending; a repair round that sizes the buffer up,
+  a new layout and its sign-off are the next step, and ECO revision 2 is
+  not released until then.
+- v09 has no release run: loksa_eco2's first run had to write its record,
+  and `signoff run` refuses `--release` with `--record` ("CI and releases
+  compare figures with the record; write it in a run of your own").
+- The est_tail case counts a trial as inside the transform's tail when
+  the discard shows on SPI_IRQ at most four cycles before ENS_READY rises,
+  a figure measured on this RTL at the pins; the interface specification
+  bounds the tail only at 16 cycles, so a longer tail would need the
+  sweep widened.
+- Not changed, and left for the documents' next revision: the interface
+  specification says that the transmit outputs start at the first step
+  boundary at least one cycle after the ping's start, where the RTL starts
+  them at least two cycles after PING_ACTIVE rises; the BT_START row reads
+  "at commit", as section 3.5 did before; and the specification's section
+  9.3 does not list the func constraints' set_disable_timing on the clock
+  multiplexers.
 - v08's first ECO round, before repair, reads setup -1.784 ns (TNS -23.52)
   at slow, while v07's record gives -1.858 ns (TNS -23.8) for the same
   scripts on the same start; v07's logs are gone and the cause was not
@@ -173,18 +210,76 @@ Open:
   script's opening and DRC marker count follow flow/eco.tcl and
   flow/eco_route.tcl, the ECO placement's mean of pin places follows
   flow/route.tcl (release 1.1's flow, frozen), the verdict's bad-input
-  cases repeat one shape, and the RTL's repeated shapes (frozen).
+  cases repeat one shape, the chain table's bad-input script opens as the
+  SRAM clock table's does, and the RTL's repeated shapes (frozen).
 - Detailed routing started at -0.462 ns after global-route repair (the route
   stage of e09, e13, e16, e22 and e23), not within the 0.1 ns that the flow
   aims for; the ECO's rounds closed the rest.
-- Four mutants in control logic survive (r03), and four in the ECO's
-  bench (16 of 20). Each of r03's changes no output that a pin can show,
-  for the reasons given in the run record.
+- Four mutants in control logic survive (r03), and five in the ECO's
+  bench (15 of 20, r7's draw). Each of r03's changes no output that a pin
+  can show, for the reasons given in the run record. Of the ECO's, one
+  (est_busy stuck at 0 in the settings bits' load enable) is redundant
+  since ECO revision 2: the copies of that enable count the whole of an
+  estimation, so no test can catch it; the others (est_unit's load_word,
+  cfg_applied's reset, ping_seq's ahead_valid, a lane's hist_men reset)
+  are those of ECO revision 1's draw, without a test yet.
 - The latest flop of e15 arrives 0.029 ns earlier than e13's with the same
   late leaves left by the ECO; the cause was not traced.
 - The testbench's hook 7 message reads "estimated previous the next window
   opened"; release 1.1's bench is frozen and keeps it, and the ECO's
   patched bench reads "estimated before" (381cb7e).
+
+## ECO revision 2
+
+ECO revision 2 repairs two behaviours of releases 1.1 and 1.2, as the
+interface specification's section 7 describes: an ensemble that ended
+after the estimator's last hand-over to the transform, but before the last
+result word of the ensemble before it was written, was accepted into the
+held buffer (design review E2), and a CTRL write that set SMP_RST lost its
+RUN, COMMIT and RELEASE bits. REVISION reads 0x0002. It is a functional ECO
+on release 1.1's finished database, by the same stages as ECO revision 1
+(section below): its patches (eco/rev2_rtl.patch, rev2_model.patch,
+rev2_tb.patch) are applied after ECO revision 1's, so the layout holds both
+revisions. Its sign-off configuration is signoff/loksa_eco2.toml, with the
+chip's limits, a [frozen] table on the start database and its own goals.
+Its layout v09 is not released yet (Status).
+
+The repair counts an accepted ensemble as in estimation until its last
+result word is written, in the acceptance and in the sixteen copies that
+gate the estimator's settings copy, so the settings bits' own logic is not
+changed; the SPI target passes a CTRL write that sets SMP_RST to the
+register file, and keeps only a CORE_RST write from it. The bench's
+est_tail case sweeps an ensemble's end in one-cycle steps over the end of
+the previous one's estimation, from the pins, and smp_ctrl writes CTRL
+with SMP_RST and each other bit; both fail on ECO revision 1's RTL.
+
+The ECO's own targets are given below with the run and commit. v09 is
+`make eco_flow` within `make signoff` at 7919b73 on e24's finished database
+(release 1.1's layout built again), and r7 is the level's sign-off run
+(`signoff run signoff/loksa_eco2.toml --record -j 7`), given by hand with
+the level's other commands after `make signoff` was stopped (Status).
+
+| Target | Bound | Measured | Run | Commit |
+|---|---|---|---|---|
+| Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs | r7 | 00ff207 |
+| Coverage (lines, branches) | 90% | 99.72%, 98.89% | r7 | 00ff207 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | r7 | 00ff207 |
+| Functional patch proved | every endpoint | 26,128 of 26,128 endpoints equal to the patched netlist (patch stage); equivalence 6 of 6 items and RTL 7 of 7 against the patched RTL | v09, r7 | 7919b73, 00ff207 |
+| Start cells moved (goal cells_moved) | 0 | not reported (r7 did not end); frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r7 | 00ff207 |
+| Cells added (goal cells_added) | at most 1,224 | not reported (r7 did not end; 816 of the patch, 25 tree and scan-enable buffers, 9 SRAM-input buffers, repair cells and diodes); 320 removed by name | r7 | 00ff207 |
+| Nets rerouted (goal nets_rerouted) | at most 4,400 | not reported (r7 did not end) | r7 | 00ff207 |
+| Setup at slow | slack >= 0 | met in both modes at every corner; the result SRAM's data inputs at +1.512 ns (SRAM clock table); the lockup latch reads 0.000 ns by time borrowing | v09, r7 | 7919b73, 00ff207 |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner (slack 42 of 42 items); +0.197 ns slow and +0.047 fast in the finishing stage (v09) | r7 | 00ff207 |
+| Slew, capacitance, fanout | within the limits | missed: fanout9882/X at 305.3 fF against 300 at slow in the shift mode (listed); every other pin within, the twelve output pads waived as in release 1.1 | r7 | 00ff207 |
+| DRC and LVS | clean | DRC not ended when this work stopped, LVS 26 of 26 | r7 | 00ff207 |
+| Scan chains | within one flop | 2944, 2944, 2944, 2944 flops; scan shift through all four passes | v09 | 7919b73 |
+| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.725 ns slow, 1.856 typical, 1.336 fast | v09 | 7919b73 |
+| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.554 ns slow, 0.422 typical, 0.343 fast, both modes | v09 | 7919b73 |
+| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.025 and 0.024 ns, listed as in release 1.1 | v09 | 7919b73 |
+| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.75% | v09 | 7919b73 |
+| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v09 | 7919b73 |
+
+Verdict of the ECO level on v09: none. r7 failed electrical on fanout9882/X (305.3 fF against 300, listed in signoff/pending) and its DRC had not ended when this work stopped. The level's own checks pass but for beam 0's listed SRAM leads (0.025 and 0.024 ns). Power, IR drop and the goals' figures were not read, since r7 wrote no report.
 
 ## ECO revision 1
 
@@ -195,7 +290,10 @@ and the flow stay as they are, the RTL, model, case and testbench changes
 are patches in eco/, and the ECO's stages (`make eco_flow`, eco/) start from
 build/flow/final.odb. Its sign-off configuration is
 signoff/loksa_errmax.toml, with the chip's limits, a [frozen] table on the
-start database and its own goals. Release 1.2 is this ECO (Status).
+start database and its own goals. Release 1.2 is this ECO (Status). Since
+ECO revision 2, make and CI no longer apply ECO revision 1's patches alone
+or run signoff/loksa_errmax.toml, which stays in the tree: both run at
+70d8ac5 (tag release-1.2), where `make eco_flow` builds v08.
 
 The ECO's stages: synthesis of the patched RTL by the frozen script; the
 functional patch (the changed endpoints' cones and the new registers
@@ -257,16 +355,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit checks, `signoff run --only lock,design,bench,coverage,mutants`,
-the patched model's checks and `signoff run signoff/loksa_errmax.toml --only
+the patched model's checks and `signoff run signoff/loksa_eco2.toml --only
 lock,design,bench` on the ECO's patched copy, the verdict's bad-input test,
 the four-state reset simulation of the gate netlist with its bad-input test,
 the flow through placement and scan stitching (`make stitch`), `signoff run
---early` on the stitched database, and the floorplan check with its
-bad-input tests. Other
+--early` on the stitched database, the floorplan check with its bad-input
+tests, the chain check on the stitched database (`make check_chains`) and
+the chain table's bad-input test (`make chain_table_fails`). Other
 targets: `make synth floorplan scan pdn place stitch cts route eco trim finish gds`
 for the stages (each reruns only when the content of its inputs changes),
 `make scan_shift check_chains` for the scan chains (`make scan_fails` for
-their bad-input tests), `make signoff_chip` and `make signoff_errmax` for one level of `make signoff` each (`SIGNOFF_ARGS=--release` for release runs), `make backend_checks` for the clock check in both modes at every corner,
+their bad-input tests), `make signoff_chip` and `make signoff_eco2` for one level of `make signoff` each (`SIGNOFF_ARGS=--release` for release runs), `make backend_checks` for the clock check in both modes at every corner,
 the hold-buffer and utilization checks and the floorplan check on the
 routed database (`make backend_checks_fails` for the bad-input tests of the
 clock check in both modes, the hold-buffer and utilization checks and the
@@ -275,13 +374,18 @@ worst-path report), `make handoff` for the views of chip integration
 integration notes) and `make handoff_fails` for its check's bad-input test,
 `make sram_clock SRAM_CLOCK_RUN=<run>` to write doc/sram_clock.rst, the SRAM
 clock table of a finished run (`make sram_clock_fails` for its bad-input
-test), `make package` for the package map (`make package_fails`), `make cases` to
+test), `make chain_table` for the chain table of the integration notes,
+`make package` for the package map (`make package_fails`), `make cases` to
 regenerate the test cases from the model, and `make signoff`, which
-rebuilds release 1.1 and ECO revision 1 to GDS and runs, for each, the
+rebuilds release 1.1 and ECO revision 2 to GDS and runs, for each, the
 sign-off command and the project's own checks; its last line is the verdict
 of both levels (`make verdict_fails` shows that a miss without a row in
-signoff/pending fails it). For ECO revision 1 alone: `make eco_src` applies
-the patches of eco/ to a copy of the sources under build/eco/src,
+signoff/pending fails it). The released layout's views, SRAM clock table
+and chain table come from `make eco_handoff`, `make eco_sram_clock
+ECO_RUN=<run>` and `make eco_chain_table ECO_RUN=<run>`, the chip level's
+targets run on the ECO's folder. For the ECO alone: `make eco_src` applies
+the patches of eco/ (ECO revision 1's, then ECO revision 2's) to a copy of
+the sources under build/eco/src,
 `make eco_model eco_bench` runs the patched model's checks and the bench on
 the patched copy, and `make eco_flow` runs the ECO's stages on the finished
 database of release 1.1 (synthesis of the patched RTL, the functional patch
