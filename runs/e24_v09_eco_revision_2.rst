@@ -196,12 +196,14 @@ recipe given by hand, with the level's checks run beside it::
     PASS  frozen       7 of 7 items passed, 614 s
     PASS  mutants      2 of 2 items passed, 2025 s
     PASS  lvs          26 of 26 items passed, 4265 s
+    PASS  drc          3 of 3 items passed, 6548 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL loksa_eco2 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
 
-The DRC check's extra rules (extra0.drc, on one core) had run for over 70
-minutes when this work stopped at 07:24, so r7 wrote no report.json and
-its goals, record, power and IR figures were not read; the run was
-stopped with the work. Slack passed 42 of 42 items in both modes at every
-corner.
+- Goals: cells_moved 0, cells_added 1,042 (bound 1,224), nets_rerouted
+  2,919 (bound 4,400). Slack 42 of 42 items; hold +0.047 ns; cell area
+  1,685,786 um2; power 76.03 mW; wire length 5.725 m. The record check
+  wrote loksa_eco2's first rows into runs/signoff.csv.
 
 - fanout9882 is a sg13g2_buf_1 of release 1.1's fanout tree; its net
   (net9881) runs to six fanout buffers over 450 um. None of its pins
@@ -221,10 +223,11 @@ corner.
   reset simulation (12 outputs known from cycle 8) pass but for the
   listed SRAM leads.
 
-The ECO level has no verdict from this work: r7 failed electrical on the
-listed capacitance miss, and its DRC did not end. With s14's ``VERDICT
-OPEN loksa_chip``, ECO revision 2 is not signed off, and it is not
-released.
+scripts/verdict.py on r7's report and the level's checks printed
+``VERDICT FAIL loksa_eco2``: the capacitance row of signoff/pending was
+written after r7 had started, and r7's report shows the failure unlisted.
+With s14's ``VERDICT OPEN loksa_chip``, ECO revision 2 is not signed off,
+and it is not released.
 
 8. Hand-off of the released layout
 ==================================

@@ -92,7 +92,7 @@ e24    3a2e8eb   GDS          0.000      0.000       +0.076  0          0      1
 v09    2b4bbc2-  placement    --         --          --      --         --     --              ECO rev. 2: one new net left unrouted
 v09    7919b73   GDS          0.000      0.000       +0.047  0          --     --              make signoff's ECO flow: ECO revision 2
 s14    7919b73   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff's chip level: PASS; OPEN
-r7     00ff207   sign-off     0.000      0.000       +0.047  --         --     --              ECO level, --record: electrical FAIL; DRC cut
+r7     00ff207   sign-off     0.000      0.000       +0.047  --         --     --              ECO level, --record: SIGNOFF FAIL, electrical
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still

@@ -16,6 +16,23 @@ loksa_chip,setup_slack_ns,0
 loksa_chip,synth_cells,78025
 loksa_chip,timed_endpoints,83159
 loksa_chip,wire_length_um,5.55558e+06
+loksa_eco2,bench_beam_msps,4
+loksa_eco2,bench_bt_latency_cycles,42
+loksa_eco2,bench_cycles,75000
+loksa_eco2,cell_area_um2,1.68579e+06
+loksa_eco2,core_area_um2,4.48084e+06
+loksa_eco2,die_area_um2,8.08015e+06
+loksa_eco2,excepted_endpoints,584
+loksa_eco2,exceptions,23
+loksa_eco2,hold_slack_ns,0.046834
+loksa_eco2,max_delays_ns,8
+loksa_eco2,multicycles,3
+loksa_eco2,period_ns,8.474
+loksa_eco2,power_mw,76.0318
+loksa_eco2,setup_slack_ns,0
+loksa_eco2,synth_cells,78731
+loksa_eco2,timed_endpoints,83706
+loksa_eco2,wire_length_um,5.72465e+06
 loksa_errmax,bench_beam_msps,4
 loksa_errmax,bench_bt_latency_cycles,42
 loksa_errmax,bench_cycles,75000

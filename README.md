@@ -76,7 +76,7 @@ level's sign-off run (s14), and was stopped by hand once v09 was finished,
 while s14's DRC still ran, so that the ECO level's run could start at once.
 s14 ran to its end; the two levels' checks and verdicts were then given by
 hand by the commands of the levels' recipes (r7 and its checks beside
-s14). s14 ended `SIGNOFF PASS loksa_chip: 29 passed`, and with its checks scripts/verdict.py gave `VERDICT OPEN loksa_chip` on the listed SRAM leads. r7 had every check but DRC, goals and record done when this work stopped: 27 checks passed and electrical failed on one capacitance (below); its DRC, whose extra rules run on one core, had not ended after over 70 minutes, so r7 wrote no report and the ECO level has no verdict. The runs are recorded in
+s14). s14 ended `SIGNOFF PASS loksa_chip: 29 passed`, and with its checks scripts/verdict.py gave `VERDICT OPEN loksa_chip` on the listed SRAM leads. r7 ended `SIGNOFF FAIL loksa_eco2 (not signed off): 29 passed; failed: electrical` on one capacitance (below), with DRC passed after 6548 s, and scripts/verdict.py gives `VERDICT FAIL loksa_eco2`: the miss's row was written into signoff/pending after r7 had started, and r7's report shows the failure unlisted. The runs are recorded in
 runs record "e24, v09, s14 and r7". r7 is the first run of loksa_eco2, so
 it wrote that level's record in runs/signoff.csv instead of comparing with
 one, and the release bars (`--release`), which can't be applied in a
@@ -265,13 +265,13 @@ the level's other commands after `make signoff` was stopped (Status).
 | Coverage (lines, branches) | 90% | 99.72%, 98.89% | r7 | 00ff207 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | r7 | 00ff207 |
 | Functional patch proved | every endpoint | 26,128 of 26,128 endpoints equal to the patched netlist (patch stage); equivalence 6 of 6 items and RTL 7 of 7 against the patched RTL | v09, r7 | 7919b73, 00ff207 |
-| Start cells moved (goal cells_moved) | 0 | not reported (r7 did not end); frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r7 | 00ff207 |
-| Cells added (goal cells_added) | at most 1,224 | not reported (r7 did not end; 816 of the patch, 25 tree and scan-enable buffers, 9 SRAM-input buffers, repair cells and diodes); 320 removed by name | r7 | 00ff207 |
-| Nets rerouted (goal nets_rerouted) | at most 4,400 | not reported (r7 did not end) | r7 | 00ff207 |
+| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r7 | 00ff207 |
+| Cells added (goal cells_added) | at most 1,224 | 1,042 (816 of the patch, 25 tree and scan-enable buffers, 9 SRAM-input buffers, repair cells and diodes); 320 removed by name | r7 | 00ff207 |
+| Nets rerouted (goal nets_rerouted) | at most 4,400 | 2,919 | r7 | 00ff207 |
 | Setup at slow | slack >= 0 | met in both modes at every corner; the result SRAM's data inputs at +1.512 ns (SRAM clock table); the lockup latch reads 0.000 ns by time borrowing | v09, r7 | 7919b73, 00ff207 |
-| Hold at slow and fast | slack >= 0 | met in both modes at every corner (slack 42 of 42 items); +0.197 ns slow and +0.047 fast in the finishing stage (v09) | r7 | 00ff207 |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.047 ns at fast, +0.197 ns at slow (v09's finishing stage) | r7 | 00ff207 |
 | Slew, capacitance, fanout | within the limits | missed: fanout9882/X at 305.3 fF against 300 at slow in the shift mode (listed); every other pin within, the twelve output pads waived as in release 1.1 | r7 | 00ff207 |
-| DRC and LVS | clean | DRC not ended when this work stopped, LVS 26 of 26 | r7 | 00ff207 |
+| DRC and LVS | clean | DRC 3 of 3 items (6548 s), LVS 26 of 26 | r7 | 00ff207 |
 | Scan chains | within one flop | 2944, 2944, 2944, 2944 flops; scan shift through all four passes | v09 | 7919b73 |
 | Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.725 ns slow, 1.856 typical, 1.336 fast | v09 | 7919b73 |
 | Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.554 ns slow, 0.422 typical, 0.343 fast, both modes | v09 | 7919b73 |
@@ -279,7 +279,7 @@ the level's other commands after `make signoff` was stopped (Status).
 | Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.75% | v09 | 7919b73 |
 | Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v09 | 7919b73 |
 
-Verdict of the ECO level on v09: none. r7 failed electrical on fanout9882/X (305.3 fF against 300, listed in signoff/pending) and its DRC had not ended when this work stopped. The level's own checks pass but for beam 0's listed SRAM leads (0.025 and 0.024 ns). Power, IR drop and the goals' figures were not read, since r7 wrote no report.
+Verdict of the ECO level on v09: `VERDICT FAIL loksa_eco2`. r7 failed electrical on fanout9882/X (305.3 fF against 300, now listed in signoff/pending), and the level's own checks pass but for beam 0's listed SRAM leads (0.025 and 0.024 ns). Power is 76.0 mW on the workload at typical (r7); r7 wrote loksa_eco2's first record into runs/signoff.csv.
 
 ## ECO revision 1
 
