@@ -89,12 +89,14 @@ eco_patch: eco_synth
 eco_place: eco_patch eco_start
 	$(call run_stage,place,$(FLOW_BUILD)/patch/patched.odb $(FLOW_BUILD)/start_signatures.txt $(ECO_START_REPORTS)/scan_chain_order.txt $(ECO_START_REPORTS)/scan_chains.txt eco/place.tcl $(ECO_SCRIPTS),ECO_START_REPORTS=$(ECO_START_REPORTS) $(BACKEND_RUN) eco/place.tcl,$(FLOW_BUILD)/eco_0.odb)
 
-# Two rounds of extraction and repair, as in the start's own ECO stage
+# Two rounds of extraction and repair, as in the start's own ECO stage; the
+# shift step lists the scan shift mode's electrical misses for the repair
 eco_repair_round = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=extract $(BACKEND_RUN) eco/repair.tcl && \
+  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=shift $(BACKEND_RUN) eco/repair.tcl && \
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_STEP=repair $(BACKEND_RUN) eco/repair.tcl
 
 eco_repair: eco_place
-	$(call run_stage,repair,$(FLOW_BUILD)/eco_0.odb eco/repair.tcl $(ECO_SCRIPTS),$(call eco_repair_round,1,$(FLOW_BUILD)/eco_0.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_repair_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/trim.odb),$(FLOW_BUILD)/trim.odb)
+	$(call run_stage,repair,$(FLOW_BUILD)/eco_0.odb eco/repair.tcl $(ECO_SCRIPTS) $(SHIFT_SDC),$(call eco_repair_round,1,$(FLOW_BUILD)/eco_0.odb,$(FLOW_BUILD)/eco_1.odb) && $(call eco_repair_round,2,$(FLOW_BUILD)/eco_1.odb,$(FLOW_BUILD)/trim.odb),$(FLOW_BUILD)/trim.odb)
 
 # The frozen finishing script reads trim.odb of the folder that it is given
 eco_finish: eco_repair

@@ -11,7 +11,9 @@ set reports $build/reports
 set round   $::env(ECO_ROUND)
 file mkdir $reports
 
-open_routed $::env(ECO_INPUT) func
+# The shift step reads the scan shift mode's constraints; the others, the
+# functional mode's
+open_routed $::env(ECO_INPUT) [expr {$::env(ECO_STEP) eq "shift" ? "shift" : "func"}]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -31,6 +33,20 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 read_corner_spefs $spef
+
+# The functional mode holds the scan enable by case analysis, so its checks
+# leave out the nets that only the shift mode loads, the scan enable's
+# fanout tree among them (v09: fanout9882/X of that tree at 305.3 fF
+# against 300 fF at slow, from neighbouring ECO wires). The shift step
+# lists the shift mode's electrical misses on the same parasitics, and the
+# repair step sizes up their drivers.
+set shift_list $reports/eco_shift_electrical_$round.txt
+if {$::env(ECO_STEP) eq "shift"} {
+  report_check_types -max_slew -max_capacitance -violators > $shift_list
+  exit
+}
+if {$::env(ECO_STEP) ne "repair"} { error "unknown ECO_STEP $::env(ECO_STEP)" }
+if {![file exists $shift_list]} { error "no shift mode list $shift_list: run ECO_STEP=shift first" }
 report_slack "ECO round $round, routed"
 report_checks -path_delay max -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_setup_before_$round.txt
 report_checks -path_delay min -format end -group_path_count 40 -slack_max 0.0 > $reports/eco_hold_before_$round.txt
@@ -54,29 +70,40 @@ global_route -start_incremental
 # removal is off: a removed start buffer would leave the start's placement.
 
 # A slew miss that repair_design leaves, such as a start net whose slow
-# input ramp sets its output ramp, gets its driver one size up within the
-# driver's footprint. Pads and SRAMs are left alone.
-proc upsize_slew_drivers {report} {
+# input ramp sets its output ramp, and a slew or capacitance miss of the
+# shift mode get their net's driver one size up within the driver's
+# footprint. Pads and SRAMs are left alone. The report is read, lines of
+# the named sections only; each driver is sized once.
+proc upsize_drivers {report sections tag} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  report_check_types -max_slew -violators > $report
   set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
   set count 0
+  set done {}
   set section ""
   foreach line $lines {
     if {[regexp {^max (\w+)} $line -> section]} continue
-    if {$section ne "slew" || ![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s} $line -> name]} { error "slew: unparsed line '$line' in $report" }
-    set term [sta::sta_to_db_pin [get_pins $name]]
+    if {$section ni $sections || ![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s} $line -> name]} { error "$tag: unparsed line '$line' in $report" }
+    # brackets in an instance's name are escaped; a macro's bus pin keeps
+    # its index (A_DOUT[1])
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+      set slash [string last / $name]
+      set pins [get_pins -quiet "[string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]"]
+    }
+    if {[llength $pins] != 1} { error "$tag: no single pin $name, from $report" }
+    set term [sta::sta_to_db_pin $pins]
     if {$term eq "NULL" || $term eq ""} continue
     set net [$term getNet]
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
-    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} continue
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE" || $driver in $done} continue
+    lappend done $driver
     set master [[$driver getMaster] getName]
     if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
     foreach bigger {2 4 8 16} {
@@ -84,7 +111,7 @@ proc upsize_slew_drivers {report} {
       set candidate [$db findMaster ${base}_$bigger]
       if {$candidate eq "NULL"} continue
       $driver swapMaster $candidate
-      puts "slew: $name, driver [$driver getName] $master to ${base}_$bigger"
+      puts "$tag: $section at $name, driver [$driver getName] $master to ${base}_$bigger"
       incr count
       break
     }
@@ -185,9 +212,11 @@ proc buffer_sram_inputs {report} {
 set cleared 0
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -match_cell_footprint
-set upsized [upsize_slew_drivers $reports/eco_slew_left_$round.txt]
+report_check_types -max_slew -violators > $reports/eco_slew_left_$round.txt
+set upsized [upsize_drivers $reports/eco_slew_left_$round.txt {slew} slew]
+set shift_upsized [upsize_drivers $shift_list {slew capacitance} shift]
 unset_dont_use {sg13g2_dlygate*}
-report_slack "ECO round $round, after electrical repair ($upsized drivers sized up for slew)"
+report_slack "ECO round $round, after electrical repair ($upsized drivers sized up for slew, $shift_upsized for the shift mode)"
 repair_timing -setup -match_cell_footprint -skip_buffer_removal -repair_tns 100 -max_passes 10 -verbose
 report_slack "ECO round $round, after setup repair"
 
