@@ -70,11 +70,24 @@ global_route -start_incremental
 # removal is off: a removed start buffer would leave the start's placement.
 
 # A slew miss that repair_design leaves, such as a start net whose slow
-# input ramp sets its output ramp, and a slew or capacitance miss of the
-# shift mode get their net's driver one size up within the driver's
-# footprint. Pads and SRAMs are left alone. The report is read, lines of
-# the named sections only; each driver is sized once.
-proc upsize_drivers {report sections tag} {
+# input ramp sets its output ramp, and a slew or capacitance miss that only
+# the shift mode shows get their net's driver one size up within the
+# driver's footprint. Pads and SRAMs are left alone. The report is read,
+# lines of the named sections only, and pins named in the skipped report
+# (the functional mode's own misses, which its repair mends) are left; each
+# driver is sized once.
+proc violated_pins {report} {
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match *VIOLATED* $line] && [regexp {^(\S+)\s} $line -> name]} { lappend pins $name }
+  }
+  close $channel
+  return $pins
+}
+
+proc upsize_drivers {report sections tag {skipped ""}} {
+  set skip [expr {$skipped eq "" ? {} : [violated_pins $skipped]}]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set channel [open $report]
@@ -87,6 +100,7 @@ proc upsize_drivers {report sections tag} {
     if {[regexp {^max (\w+)} $line -> section]} continue
     if {$section ni $sections || ![string match *VIOLATED* $line]} continue
     if {![regexp {^(\S+)\s} $line -> name]} { error "$tag: unparsed line '$line' in $report" }
+    if {$name in $skip} continue
     # brackets in an instance's name are escaped; a macro's bus pin keeps
     # its index (A_DOUT[1])
     set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -214,7 +228,7 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -match_cell_footprint
 report_check_types -max_slew -violators > $reports/eco_slew_left_$round.txt
 set upsized [upsize_drivers $reports/eco_slew_left_$round.txt {slew} slew]
-set shift_upsized [upsize_drivers $shift_list {slew capacitance} shift]
+set shift_upsized [upsize_drivers $shift_list {slew capacitance} shift $reports/eco_electrical_before_$round.txt]
 unset_dont_use {sg13g2_dlygate*}
 report_slack "ECO round $round, after electrical repair ($upsized drivers sized up for slew, $shift_upsized for the shift mode)"
 repair_timing -setup -match_cell_footprint -skip_buffer_removal -repair_tns 100 -max_passes 10 -verbose
