@@ -222,7 +222,9 @@ Open:
   since ECO revision 2: the copies of that enable count the whole of an
   estimation, so no test can catch it; the others (est_unit's load_word,
   cfg_applied's reset, ping_seq's ahead_valid, a lane's hist_men reset)
-  are those of ECO revision 1's draw, without a test yet.
+  are those of ECO revision 1's draw, and none of them changes an output
+  that a pin can show either (runs record r04, which gives the cycles of
+  all five).
 - The latest flop of e15 arrives 0.029 ns earlier than e13's with the same
   late leaves left by the ECO; the cause was not traced.
 - The testbench's hook 7 message reads "estimated previous the next window
