@@ -11,10 +11,9 @@ Loksa-ADCP is delivered as one flat hard block, ``loksa_chip``, which holds
 the core, the 64-lead pad ring, fill and the kit's seal ring on a die of
 2842.56 um on a side. ``make handoff`` makes the views below from a finished
 layout run, and ``make eco_handoff`` from the ECO's layout. The current set
-comes from layout v09, ECO revision 2 on release 1.1's finished layout
+comes from layout v10, ECO revision 2 on release 1.1's finished layout
 (e24, which equals e16 and e22 in every flow figure), with its sign-off
-run r7. v09 is not released: it misses one capacitance limit (section 7). The misses of the project's clock check are listed in
-section 7.
+run r8. The misses of the project's clock check are listed in section 7.
 
 1. Hand-off views
 =================
@@ -30,10 +29,10 @@ runs again in that folder. The target fails when any view is missing, empty
 or cut short, and ``make handoff_fails`` shows that its check rejects a
 folder with one view removed and one left empty.
 
-The views, their sources and their sizes for v09 are given below.
+The views, their sources and their sizes for v10 are given below.
 
 ==================  ===========================  ==============================================  ==========
-View                File                         Made from                                       Size (v09)
+View                File                         Made from                                       Size (v10)
 ==================  ===========================  ==============================================  ==========
 Layout              gds/loksa_chip.gds           The run's final.gds, copied                     236.3 MB
 Abstract            lef/loksa_chip.lef           final.odb, OpenROAD write_abstract_lef          0.61 MB
@@ -55,7 +54,7 @@ Constraints         sdc/func.sdc, sdc/shift.sdc  The mode constraints of the rep
 1.2 Notes on the views
 ----------------------
 
-The GDS is the stream that the DRC and LVS of r7 read. The abstract has a
+The GDS is the stream that the DRC and LVS of r8 read. The abstract has a
 pin for every signal and supply bond pad (70 x 70 um on TopMetal2). VDD and
 VSS also carry power grid shapes on TopMetal1 and TopMetal2. Obstructions
 cover Metal1 to TopMetal2.
@@ -69,11 +68,11 @@ written once at nominal. Each corner's file is a copy whose capacitance unit
 is scaled (``*C_UNIT 1.12 PF`` slow, ``1.0 PF`` typical, ``0.88 PF`` fast), as
 the flow times every extracted run (the specification, section 9.1). They
 hold no parasitics for the nets between a bond pad and its pad cell, nor for the unconnected
-outputs of the clock tree's dummy loads (963 drivers in e08). r7 extracted
-its own parasitics, which are not part of the hand-off. The models of v09
+outputs of the clock tree's dummy loads (963 drivers in e08). r8 extracted
+its own parasitics, which are not part of the hand-off. The models of v10
 read worst setup slack 0.000 ns at every corner (the lockup latch's
-time-borrowing path) and worst hold slack 0.197 ns slow, 0.132 ns typical
-and 0.047 ns fast in their own sessions.
+time-borrowing path) and worst hold slack 0.196 ns slow, 0.132 ns typical
+and 0.054 ns fast in their own sessions.
 
 Each timing model is written in an OpenROAD session that loads only the
 views and SPEF of its own corner, so that no delay of another corner enters
@@ -158,7 +157,7 @@ The sample and SPI domains take their clock through a ``clock_mux``, which
 selects CLK while TEST_MODE is 1, so every flop runs from CLK in test. The
 core clock gates are opened by SCAN_EN. The distribution is described in
 the specification, section 7. The insertion delay from the CLK pin measured
-on v09 (clock check, extracted, board driver of drive 8) is 2.725 ns slow,
+on v10 (clock check, extracted, board driver of drive 8) is 2.725 ns slow,
 1.856 ns typical and 1.336 ns fast.
 
 4. Resets
@@ -173,7 +172,7 @@ in reset. The soft resets are those of the interface specification, section
 
 While TEST_MODE is 1 the synchronizers are bypassed and RST_N reaches every
 flop directly (the specification, section 4.3). Recovery of the reset
-trees is met in both modes in r7, and so is removal, at every corner.
+trees is met in both modes in r8, and so is removal, at every corner.
 
 5. Board timing
 ===============
@@ -236,9 +235,9 @@ lockup latch (sg13g2_dllrq_1) where a chain changes domain or clock edge.
 
 .. begin of the chain table
    Written by scripts/chain_table.py (make chain_table) from the chain
-   report of v09; not edited by hand.
+   report of v10; not edited by hand.
 
-The chains of v09 are listed below, from the run's chain report.
+The chains of v10 are listed below, from the run's chain report.
 A chain that starts with falling-edge flops takes one shift cycle
 fewer than it has flops, since the first of them adds none.
 
@@ -255,7 +254,7 @@ One load of the longest chain takes 2944 cycles, 117.8 us at 25 MHz.
 
 .. end of the chain table
 
-The shift simulation passes through all four chains of v09's finished
+The shift simulation passes through all four chains of v10's finished
 database (the scan_shift check of ``make signoff``).
 
 6.3 Tester timing
@@ -280,17 +279,14 @@ The figures below rest on estimates.
   9.2).
 * The fast SRAM view is at -55 C against -40 C for the cells (section 1.2).
 
-The layout misses the targets below, the first in the project's clock
-check of v09 and the second in the sign-off command's electrical check of
-r7 (the runs table). Both misses stand in signoff/pending. The sign-off
-command's timing checks pass in r7.
+The layout misses the target below in the project's clock check of v10.
+The miss stands in signoff/pending. The sign-off command's timing and
+electrical checks pass in r8.
 
 ===============================  ==============================================
-Item                             Figure (v09, slow, extracted)
+Item                             Figure (v10, slow, extracted)
 ===============================  ==============================================
-Lead of beam 0's two SRAMs       0.025 and 0.024 ns against 0.20 +- 0.05 ns
-Load of fanout9882/X, shift      305.3 fF against 300 fF
-mode
+Lead of beam 0's two SRAMs       0.026 and 0.025 ns against 0.20 +- 0.05 ns
 ===============================  ==============================================
 
 The following was not run. No test patterns were generated and no fault

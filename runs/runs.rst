@@ -93,6 +93,9 @@ v09    2b4bbc2-  placement    --         --          --      --         --     -
 v09    7919b73   GDS          0.000      0.000       +0.047  0          --     --              make signoff's ECO flow: ECO revision 2
 s14    7919b73   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff's chip level: PASS; OPEN
 r7     00ff207   sign-off     0.000      0.000       +0.047  --         --     --              ECO level, --record: SIGNOFF FAIL, electrical
+v10    6f75be4   GDS          0.000      0.000       +0.054  0          --     --              make signoff's ECO flow: shift-mode sizing
+s15    6f75be4   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff's chip level, --release: PASS; OPEN
+r8     6f75be4   sign-off     0.000      0.000       +0.054  --         0      1,685,804       make signoff's ECO level, --release: PASS; OPEN
 r04    6f75be4   bench        --         --          --      --         --     --              ECO bench: 30 of 30, 15 of 20; 5 not visible
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
@@ -119,4 +122,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "v04 to v06, s12, k01, r4 and r5: ECO revision 1 placed at legal places, and release 1.2",
 "e23, s13, v08 and r6: both levels built anew and signed off",
 "e24, v09, s14 and r7: ECO revision 2 under one make signoff",
-"r04: control survivors of the ECO bench".
+"r04: control survivors of the ECO bench",
+"v10, s15 and r8: shift-mode sizing and release 1.3".

@@ -18,7 +18,7 @@ a 64-lead pad ring.
 
 ![Routed layout of e22, the layout of e15 and e16](runs/e15_routed_small.png)
 
-The ECO revision 2 layout v09 (not released): [runs/v09_routed_small.png](runs/v09_routed_small.png).
+Release 1.3, the layout v10 of ECO revision 2: [runs/v10_routed_small.png](runs/v10_routed_small.png).
 
 Release 1.1 is layout e16, built again as e22 from an empty build folder
 (`make gds` of c479477, whose flow is e16's). Every figure that the flow
@@ -27,8 +27,8 @@ e22's. ECO revision 1 (section below) is a functional ECO on release 1.1's
 finished database; release 1.2 is that ECO on release 1.1's layout, built
 again from an empty build folder as e23 and v08. ECO revision 2 (section
 below) repairs two defects of releases 1.1 and 1.2 in a functional ECO on
-the same database, with ECO revision 1 in it; its layout v09 on e24 is
-not released yet (Status). The CI runs of this work are given under Status.
+the same database, with ECO revision 1 in it; its layout v10 on e24 is
+release 1.3 (Status). The CI runs of this work are given under Status.
 
 ## Targets
 
@@ -64,27 +64,31 @@ the typical corner (s11, r3).
 
 ## Status
 
-ECO revision 2's layout, v09, is not released: its sign-off run r7 fails
-the electrical check on one net over its capacitance limit (305.3 fF
-against 300, at slow in the shift mode), which is listed in
-signoff/pending and needs a repair round. Release 1.2 stays the current
-release. `make signoff NUM_THREADS=7 SIGNOFF_ARGS=--record` was started on 7919b73
-with a build folder that held release 1.1's finished database (e24, `make
-gds` from an empty folder, equal to e22 in every figure that the flow
-prints) and ECO revision 2's synthesis. It built v09 beside the chip
-level's sign-off run (s14), and was stopped by hand once v09 was finished,
-while s14's DRC still ran, so that the ECO level's run could start at once.
-s14 ran to its end; the two levels' checks and verdicts were then given by
-hand by the commands of the levels' recipes (r7 and its checks beside
-s14). s14 ended `SIGNOFF PASS loksa_chip: 29 passed`, and with its checks scripts/verdict.py gave `VERDICT OPEN loksa_chip` on the listed SRAM leads. r7 ended `SIGNOFF FAIL loksa_eco2 (not signed off): 29 passed; failed: electrical` on one capacitance (below), with DRC passed after 6548 s, and scripts/verdict.py gives `VERDICT FAIL loksa_eco2`: the miss's row was written into signoff/pending after r7 had started, and r7's report shows the failure unlisted. The runs are recorded in
-runs record "e24, v09, s14 and r7". r7 is the first run of loksa_eco2, so
-it wrote that level's record in runs/signoff.csv instead of comparing with
-one, and the release bars (`--release`), which can't be applied in a
-recording run, were not applied at either level. The package map, the
-SRAM clock table, the integration notes' chain table and figures and the
-hand-off views (`make eco_handoff`) are all from v09. The figures of this
-section and of the ECO revision 2 section are v09's (7919b73) and r7's
-(00ff207).
+Release 1.3 is ECO revision 2 on layout v10 (tag release-1.3). It was
+built and judged by one command, `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--release`, on 6f75be4, from a build folder that held e24
+(release 1.1's layout built from an empty folder, equal to e22 in every
+figure that the flow prints) and ECO revision 2's earlier layout v09 with
+their stage stamps. The frozen flow's stages and the ECO's patch and
+placement stages were unchanged; the ECO's repair, finishing and GDS
+stages ran again (v10) beside the chip level's release run (s15), and the
+ECO level's release run (r8) followed. The command ended after 2 h 06 min
+with
+
+    SIGNOFF PASS loksa_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS loksa_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    VERDICT OPEN: loksa_chip OPEN, loksa_eco2 OPEN
+
+Both sign-off runs are release runs, whose record checks compared their
+figures with runs/signoff.csv and passed. The project's checks pass at
+both levels but for beam 0's two SRAM leads in the func-mode clock check
+at slow, which stand under their rows in signoff/pending, so scripts/verdict.py
+gives OPEN at each level. v09, the first layout of ECO revision 2, failed
+r7's electrical check on one shift-mode capacitance; v10 mends it (runs
+record "v10, s15 and r8"). The package map, the SRAM clock table, the
+integration notes' chain table and figures and the hand-off views (`make
+eco_handoff`) are all from v10. The figures of this section and of the
+ECO revision 2 section are v10's, s15's and r8's (6f75be4).
 
 Release 1.2 is commit 70d8ac5 (tag release-1.2): ECO revision 1, layout
 v08 on e23, with its release run r6 (`SIGNOFF PASS loksa_errmax: 31
@@ -130,11 +134,11 @@ over 17 ns (the clock check of e22; specification section 7.2).
 
 CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed at
 564ad43 in 15 min 31 s, at 70d8ac5 (release 1.2) in 12 min 37 s, at
-0577bfb in 17 min 27 s and at 00ff207 in 20 min 36 s, each beside other
-runs on the same machine. It runs ECO revision 2's patched model and bench
+0577bfb in 17 min 27 s, at 00ff207 in 20 min 36 s and at b7c7f19 in 14 min
+2 s, each beside other runs on the same machine. It runs ECO revision 2's patched model and bench
 (`signoff run signoff/loksa_eco2.toml --only lock,design,bench`), the chain
-check on the stitched database and the chain table's bad-input test; the
-commits after 00ff207 changed records, documents and signoff/pending only.
+check on the stitched database and the chain table's bad-input test. The
+commits after b7c7f19 change records, documents and signoff/pending only.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
@@ -151,8 +155,8 @@ Open:
 - Beam 0's two SRAMs lead the flops by 0.027 and 0.026 ns at slow (e16 and
   e22, as e15) instead of 0.20 +- 0.05 (review finding C2). The miss stands
   in signoff/pending with its figure and cause, so `make signoff` ends
-  OPEN. ECO revision 1 keeps the tree and the miss (v08: 0.030 and 0.029
-  ns), under its own row. Six attempts are recorded (runs records e13 to e15, e16 to e20 and
+  OPEN. ECO revisions 1 and 2 keep the tree and the miss (v08: 0.030 and
+  0.029 ns; v10, release 1.3: 0.026 and 0.025 ns), each under its own row. Six attempts are recorded (runs records e13 to e15, e16 to e20 and
   e21): a move to any free-tree net (e14), a branch of buffers (e17), of
   inverters (e18, e19), late leaves in the trim (e20) and fixed clock wires
   (e21). e19 reached leads of 0.174 and 0.135 ns but missed skew (0.652 ns),
@@ -167,25 +171,6 @@ Open:
 - No ECO test loses the reset of ERR_MAX's committed or ensemble copies
   alone: every ensemble after a reset needs a commit, which overwrites
   them, and the bench may not reach inside the design to read them.
-- `make signoff` has not run to its end as one command. Of its five
-  starts in this work, the first stopped on `--release` with `--record`,
-  the second and fourth on faults of the ECO's patch and placement scripts
-  (fixed in 2b4bbc2 and 7919b73), the third on a sign-off run of the
-  second that was still running, and the fifth was stopped by hand after
-  its ECO flow had run and beside its chip level, for time (runs record
-  "e24, v09, s14 and r7").
-- ECO revision 2's layout v09 fails r7's electrical check on one pin:
-  fanout9882/X, a sg13g2_buf_1 of release 1.1's fanout tree whose net
-  (net9881) runs to six fanout buffers over 450 um, carries 305.3 fF at
-  slow in the shift mode (at most 300). Its pins are those of release 1.1
-  and no ECO script changed them, so the rise comes from the ECO's
-  routing beside or over the net; the cause was not traced further. The
-  miss stands in signoff/pending; a repair round that sizes the buffer up,
-  a new layout and its sign-off are the next step, and ECO revision 2 is
-  not released until then.
-- v09 has no release run: loksa_eco2's first run had to write its record,
-  and `signoff run` refuses `--release` with `--record` ("CI and releases
-  compare figures with the record; write it in a run of your own").
 - The est_tail case counts a trial as inside the transform's tail when
   the discard shows on SPI_IRQ at most four cycles before ENS_READY rises,
   a figure measured on this RTL at the pins; the interface specification
@@ -211,12 +196,13 @@ Open:
   flow/eco_route.tcl, the ECO placement's mean of pin places follows
   flow/route.tcl (release 1.1's flow, frozen), the verdict's bad-input
   cases repeat one shape, the chain table's bad-input script opens as the
-  SRAM clock table's does, and the RTL's repeated shapes (frozen).
+  SRAM clock table's does, the ECO repair's lookup of a reported pin
+  follows flow/trim.tcl's (frozen), and the RTL's repeated shapes (frozen).
 - Detailed routing started at -0.462 ns after global-route repair (the route
   stage of e09, e13, e16, e22 and e23), not within the 0.1 ns that the flow
   aims for; the ECO's rounds closed the rest.
 - Four mutants in control logic survive (r03), and five in the ECO's
-  bench (15 of 20, r7's draw). Each of r03's changes no output that a pin
+  bench (15 of 20, the draw of r7 and r8). Each of r03's changes no output that a pin
   can show, for the reasons given in the run record. Of the ECO's, one
   (est_busy stuck at 0 in the settings bits' load enable) is redundant
   since ECO revision 2: the copies of that enable count the whole of an
@@ -224,7 +210,12 @@ Open:
   cfg_applied's reset, ping_seq's ahead_valid, a lane's hist_men reset)
   are those of ECO revision 1's draw, and none of them changes an output
   that a pin can show either (runs record r04, which gives the cycles of
-  all five).
+  all five). r04's reasons rest on cycle-level reading and on probes over
+  the twelve runs; no proof tool decided them.
+- The ECO repair's shift step lists the shift mode's misses on each
+  round's parasitics before that round's routing. A net that the last
+  round's own routing pushes over a limit in the shift mode alone is seen
+  only by the sign-off command's electrical check.
 - The latest flop of e15 arrives 0.029 ns earlier than e13's with the same
   late leaves left by the ECO; the cause was not traced.
 - The testbench's hook 7 message reads "estimated previous the next window
@@ -244,7 +235,7 @@ on release 1.1's finished database, by the same stages as ECO revision 1
 rev2_tb.patch) are applied after ECO revision 1's, so the layout holds both
 revisions. Its sign-off configuration is signoff/loksa_eco2.toml, with the
 chip's limits, a [frozen] table on the start database and its own goals.
-Its layout v09 is not released yet (Status).
+Its layout v10 is release 1.3 (Status).
 
 The repair counts an accepted ensemble as in estimation until its last
 result word is written, in the acceptance and in the sixteen copies that
@@ -255,33 +246,41 @@ est_tail case sweeps an ensemble's end in one-cycle steps over the end of
 the previous one's estimation, from the pins, and smp_ctrl writes CTRL
 with SMP_RST and each other bit; both fail on ECO revision 1's RTL.
 
-The ECO's own targets are given below with the run and commit. v09 is
-`make eco_flow` within `make signoff` at 7919b73 on e24's finished database
-(release 1.1's layout built again), and r7 is the level's sign-off run
-(`signoff run signoff/loksa_eco2.toml --record -j 7`), given by hand with
-the level's other commands after `make signoff` was stopped (Status).
+Each repair round of the ECO also times the shift mode on the round's
+parasitics (ECO_STEP=shift) and sizes up the driver of any slew or
+capacitance miss that only the shift mode shows, such as a net of the
+scan enable's fanout tree, which the functional mode holds constant. The
+first layout, v09, lacked that step and failed r7 on one such net
+(fanout9882/X, 305.3 fF against 300 fF); in v10 that buffer is a buf_2.
+
+The ECO's own targets are given below with the run and commit. v10 is
+`make eco_flow` within `make signoff` at 6f75be4 on e24's finished database
+(release 1.1's layout built again), and r8 is the level's release run
+(`signoff run signoff/loksa_eco2.toml -j 8 --release`) in the same command
+(Status).
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs | r7 | 00ff207 |
-| Coverage (lines, branches) | 90% | 99.72%, 98.89% | r7 | 00ff207 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | r7 | 00ff207 |
-| Functional patch proved | every endpoint | 26,128 of 26,128 endpoints equal to the patched netlist (patch stage); equivalence 6 of 6 items and RTL 7 of 7 against the patched RTL | v09, r7 | 7919b73, 00ff207 |
-| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r7 | 00ff207 |
-| Cells added (goal cells_added) | at most 1,224 | 1,042 (816 of the patch, 25 tree and scan-enable buffers, 9 SRAM-input buffers, repair cells and diodes); 320 removed by name | r7 | 00ff207 |
-| Nets rerouted (goal nets_rerouted) | at most 4,400 | 2,919 | r7 | 00ff207 |
-| Setup at slow | slack >= 0 | met in both modes at every corner; the result SRAM's data inputs at +1.512 ns (SRAM clock table); the lockup latch reads 0.000 ns by time borrowing | v09, r7 | 7919b73, 00ff207 |
-| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.047 ns at fast, +0.197 ns at slow (v09's finishing stage) | r7 | 00ff207 |
-| Slew, capacitance, fanout | within the limits | missed: fanout9882/X at 305.3 fF against 300 at slow in the shift mode (listed); every other pin within, the twelve output pads waived as in release 1.1 | r7 | 00ff207 |
-| DRC and LVS | clean | DRC 3 of 3 items (6548 s), LVS 26 of 26 | r7 | 00ff207 |
-| Scan chains | within one flop | 2944, 2944, 2944, 2944 flops; scan shift through all four passes | v09 | 7919b73 |
-| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.725 ns slow, 1.856 typical, 1.336 fast | v09 | 7919b73 |
-| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.554 ns slow, 0.422 typical, 0.343 fast, both modes | v09 | 7919b73 |
-| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.025 and 0.024 ns, listed as in release 1.1 | v09 | 7919b73 |
-| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.01%, 64.75% | v09 | 7919b73 |
-| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v09 | 7919b73 |
+| Bench on the patched copy | 12 runs, under 40 s | 17 of 17 items, 12 runs | r8 | 6f75be4 |
+| Coverage (lines, branches) | 90% | 99.72%, 98.89% | r8 | 6f75be4 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | r8 | 6f75be4 |
+| Functional patch proved | every endpoint | 26,128 of 26,128 endpoints equal to the patched netlist (patch stage of v09, not run again for v10); equivalence 6 of 6 items and RTL 7 of 7 against the patched RTL | v09, r8 | 7919b73, 6f75be4 |
+| Start cells moved (goal cells_moved) | 0 | 0; frozen 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r8 | 6f75be4 |
+| Cells added (goal cells_added) | at most 1,224 | 1,043 (816 of the patch, 25 tree and scan-enable buffers, 9 SRAM-input buffers, repair cells and diodes); 320 removed by name; 1 start cell resized (fanout9882) | r8 | 6f75be4 |
+| Nets rerouted (goal nets_rerouted) | at most 4,400 | 2,924 | r8 | 6f75be4 |
+| Setup at slow | slack >= 0 | met in both modes at every corner; the lockup latch reads 0.000 ns by time borrowing | r8 | 6f75be4 |
+| Hold at slow and fast | slack >= 0 | met in both modes at every corner; worst +0.054 ns at fast, +0.196 ns at slow | r8 | 6f75be4 |
+| Slew, capacitance, fanout | within the limits | every pin within, both modes, every corner; the twelve output pads waived as in release 1.1 | r8 | 6f75be4 |
+| DRC and LVS | clean | DRC 3 of 3 items (2544 s), LVS 26 of 26 | r8 | 6f75be4 |
+| Static IR drop per rail | at most 3% | VDD 1.45%, VSS 1.26% | r8 | 6f75be4 |
+| Scan chains | within one flop | 2944, 2944, 2944, 2944 flops; scan shift through all four passes | v10 | 6f75be4 |
+| Clock insertion (project's clock check, both modes) | at most 3.5 ns | 2.725 ns slow, 1.856 typical, 1.336 fast | v10 | 6f75be4 |
+| Skew over core flops and the nine SRAM pins | at most 0.6 ns | 0.555 ns slow, 0.423 typical, 0.343 fast, both modes | v10 | 6f75be4 |
+| SRAM clock lead | 0.20 +- 0.05 ns | beam 0's two at 0.026 and 0.025 ns, listed as in release 1.1 | v10 | 6f75be4 |
+| Hold buffer area, utilization of the L | under 8%; 68% check bound | 2.02%, 64.75% | v10 | 6f75be4 |
+| Four-state reset of the patched gate netlist | no unknown control output | 12 outputs known from cycle 8 | v10 | 6f75be4 |
 
-Verdict of the ECO level on v09: `VERDICT FAIL loksa_eco2`. r7 failed electrical on fanout9882/X (305.3 fF against 300, now listed in signoff/pending), and the level's own checks pass but for beam 0's listed SRAM leads (0.025 and 0.024 ns). Power is 76.0 mW on the workload at typical (r7); r7 wrote loksa_eco2's first record into runs/signoff.csv.
+Verdict of the ECO level on v10: `SIGNOFF PASS loksa_eco2: 31 passed` in a release run, and `VERDICT OPEN loksa_eco2` on beam 0's listed SRAM leads. Power is 76.0 mW on the workload at typical (r8).
 
 ## ECO revision 1
 
@@ -392,7 +391,7 @@ the sources under build/eco/src,
 the patched copy, and `make eco_flow` runs the ECO's stages on the finished
 database of release 1.1 (synthesis of the patched RTL, the functional patch
 and its proof, placement, clock and scan hook-up, routing, two repair
-rounds, finishing and GDS) into build/eco/flow. Build output goes to build/. The ECO stage runs two rounds on
+rounds with a shift-mode list each, finishing and GDS) into build/eco/flow. Build output goes to build/. The ECO stage runs two rounds on
 the routed database and the trim stage a third (flow/eco.tcl,
 flow/trim.tcl), and the ECO's first round sets the SRAM clock taps on
 extracted arrivals (flow/sram_taps.tcl). A build from a clean checkout runs
