@@ -148,8 +148,8 @@ ensemble's last, the ensemble ends normally. An ensemble ended by clearing
 RUN before its last ping is neither estimated nor discarded, and is not
 counted in ENS_COUNT.
 
-The transmit outputs start at the first step boundary at least one cycle after
-the ping's start. A rising SYNC_IN edge at the pin starts its ping within 3
+The transmit outputs start at the first step boundary at least two cycles
+after PING_ACTIVE rises. A rising SYNC_IN edge at the pin starts its ping within 3
 core cycles, and the ping's transmit outputs within 8.
 
 A ping is made of four-cycle steps, counted by a phase counter that only
@@ -405,7 +405,7 @@ Addr     Name            Access  Reset    Description
 0x1F     CORR_MIN        R/W     0x0000   Correlation threshold; above 255 becomes 255
 0x20     AMP_MIN         R/W     0x0000   Amplitude threshold; above 255 becomes 255
 0x21     BT_EN           R/W     0x0000   bit 0: bottom gate in every ping
-0x22     BT_START        R/W     0x0000   Bottom gate start at commit, range index
+0x22     BT_START        R/W     0x0000   Bottom gate start, range index (section 3.5)
 0x23     BT_LEN          R/W     0x0040   Bottom gate length in samples; 0 becomes 1
 0x24     BT_THRESH       R/W     0x0100   Edge threshold, times 256 against P(n)
 0x25     BT_LEAD         R/W     0x0010   Gate start before the edge for the next ping

@@ -663,6 +663,11 @@ smp_clk                               -ignore_clock_latency,               synch
 Scan paths from one domain to a       set_max_delay 8.0                    A chain that changes domain passes a lockup
 scan flop of another (func mode       -ignore_clock_latency,               latch. The func mode never takes SCD (below)
 only)                                 set_false_path -hold
+Test input (A1) of the clock          set_disable_timing from A1           TEST_MODE is held at 0 by case analysis, but
+multiplexers to their output          to X                                 the clock network search ignores that
+(func mode only)                                                           constant on the select. Without the cut, CLK
+                                                                           would be traced as a second clock of the
+                                                                           sample and SPI domains
 ====================================  ===================================  ===============================================
 
 Scan paths within one domain take no exception in the func mode. The

@@ -176,13 +176,6 @@ Open:
   a figure measured on this RTL at the pins; the interface specification
   bounds the tail only at 16 cycles, so a longer tail would need the
   sweep widened.
-- Not changed, and left for the documents' next revision: the interface
-  specification says that the transmit outputs start at the first step
-  boundary at least one cycle after the ping's start, where the RTL starts
-  them at least two cycles after PING_ACTIVE rises; the BT_START row reads
-  "at commit", as section 3.5 did before; and the specification's section
-  9.3 does not list the func constraints' set_disable_timing on the clock
-  multiplexers.
 - v08's first ECO round, before repair, reads setup -1.784 ns (TNS -23.52)
   at slow, while v07's record gives -1.858 ns (TNS -23.8) for the same
   scripts on the same start; v07's logs are gone and the cause was not
