@@ -31,7 +31,7 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +
 +# Trials with B in the est_tail case, as many as the bench's sweep takes (TAIL_ADAPT +
 +# TAIL_BEFORE + TAIL_AFTER + 1); the bench checks the count
-+TAIL_B_TRIALS = 16
++TAIL_B_TRIALS = 41
 +
 +
 +def case_est_tail():

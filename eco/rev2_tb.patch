@@ -35,7 +35,7 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
              fail($sformatf("REVISION reads 0x%04h in a frame %0.1f ns after a core reset", data, i * period_ns / 2.0));
          end else begin
            reg_write_raw(REG_ERR_MAX, 16'h2000 + 16'(i), accepted);
-@@ -921,6 +923,198 @@
+@@ -921,6 +923,209 @@
      fixed_skew = 0;
    endtask
  
@@ -50,13 +50,19 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
 +  // and its rise against ENS_READY's shows where B ended. The first TAIL_ADAPT trials with B
 +  // move B's end to TAIL_TARGET cycles from ENS_READY's rise; the later ones sweep B's last word
 +  // in one-cycle steps from TAIL_BEFORE cycles before that point to TAIL_AFTER cycles after it.
++  // EST_BUSY may fall up to TAIL_BOUND cycles before ENS_READY rises, far more than the 4 that
++  // this RTL takes, so the sweep runs 19 cycles either side of ENS_READY's rise: wherever the
++  // hand-over lies within the bound, B's end passes from 3 cycles before it to 3 cycles past
++  // TAIL_BOUND cycles after it.
 +  // B's samples hold off the estimator's reads (interface specification, section 5), so over
-+  // part of the sweep A's last word follows B's end.
++  // parts of the sweep A's hand-over and last word follow B's end, and B never ends in some
++  // cycles after the hand-over.
 +  // The script checks after each trial that B was discarded and the buffer still holds A.
 +  localparam int TAIL_ADAPT  = 2;
 +  localparam int TAIL_TARGET = -2;
-+  localparam int TAIL_BEFORE = 5;
-+  localparam int TAIL_AFTER  = 8;
++  localparam int TAIL_BEFORE = 17;
++  localparam int TAIL_AFTER  = 21;
++  localparam int TAIL_BOUND  = 16;
 +
 +  longint ready_rise_at = -1;
 +  longint irq_rise_at   = -1;
@@ -65,6 +71,7 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
 +  int     tail_base     = 0;
 +  bit     tail_ready    = 0;
 +  int     tail_early    = 0;
++  int     tail_allowed  = 0;
 +  int     tail_near     = 0;
 +  int     tail_late     = 0;
 +
@@ -188,8 +195,10 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
 +      $display("tail trial %0d: B's last word %0d cycles after A's, SPI_IRQ rose %0d cycles after ENS_READY", tail_b_trials, offset, d);
 +      if (tail_b_trials < TAIL_ADAPT)
 +        tail_offset = offset + TAIL_TARGET - int'(d);
-+      else if (d < -4)
++      else if (d < -TAIL_BOUND)
 +        tail_early++;
++      else if (d < -4)
++        tail_allowed++;
 +      else if (d <= 0)
 +        tail_near++;
 +      else
@@ -200,19 +209,21 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
 +    tail_b_trials++;
 +  endtask
 +
-+  // The sweep must have crossed the end of A's estimation: B's discard seen on SPI_IRQ more
-+  // than 4 cycles before ENS_READY's rise (B ended with the estimator busy), from 4 cycles
-+  // before it to the same cycle (B ended while A's last word was still in the transform), in
-+  // at least three trials, and after it (B ended with the buffer held).
++  // The sweep must have crossed the whole of the tail that the bound allows: B's discard seen on
++  // SPI_IRQ more than TAIL_BOUND cycles before ENS_READY's rise (B ended before any hand-over
++  // allowed), from TAIL_BOUND to 5 cycles before it (B ended with this RTL's estimator busy, or
++  // in a longer tail), from 4 cycles before it to the same cycle (B ended while A's last word
++  // was still in the transform), in at least three trials, and after it (B ended with the
++  // buffer held).
 +  task automatic hook_tail_check();
 +    if (tail_b_trials != TAIL_ADAPT + TAIL_BEFORE + TAIL_AFTER + 1)
 +      fail($sformatf("%0d tail trials with B, expected %0d", tail_b_trials, TAIL_ADAPT + TAIL_BEFORE + TAIL_AFTER + 1));
-+    if (tail_early < 1 || tail_near < 3 || tail_late < 1)
-+      fail($sformatf("scenario not reached: the sweep discarded B %0d times before the last 4 cycles of A's estimation, %0d times in them (3 needed) and %0d times after",
-+                     tail_early, tail_near, tail_late));
++    if (tail_early < 1 || tail_allowed < 1 || tail_near < 3 || tail_late < 1)
++      fail($sformatf("scenario not reached: the sweep discarded B %0d times more than %0d cycles before ENS_READY, %0d times from %0d to 5 cycles before it, %0d times in the last 4 (3 needed) and %0d times after it",
++                     tail_early, TAIL_BOUND, tail_allowed, TAIL_BOUND, tail_near, tail_late));
 +    else
-+      $display("tail sweep: B discarded %0d times before the last 4 cycles of A's estimation, %0d times in them and %0d times after",
-+               tail_early, tail_near, tail_late);
++      $display("tail sweep: B discarded %0d times more than %0d cycles before ENS_READY, %0d times from %0d to 5 cycles before it, %0d times in the last 4 and %0d times after it",
++               tail_early, TAIL_BOUND, tail_allowed, TAIL_BOUND, tail_near, tail_late);
 +  endtask
 +
 +  // A STATUS read whose frame starts at least 250 ns after the last frame ended: its status
@@ -234,7 +245,7 @@ diff -ru a/tb/loksa_tb.sv b/tb/loksa_tb.sv
    // ==========================================================================
    // Script
    // ==========================================================================
-@@ -1092,6 +1286,9 @@
+@@ -1092,6 +1297,9 @@
              6: hook_spi_phase();
              7: hook_overlap();
              8: hook_errmax_probe();

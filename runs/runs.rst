@@ -97,6 +97,7 @@ v10    6f75be4   GDS          0.000      0.000       +0.054  0          --     -
 s15    6f75be4   sign-off     0.000      0.000       +0.076  --         0      1,674,635       make signoff's chip level, --release: PASS; OPEN
 r8     6f75be4   sign-off     0.000      0.000       +0.054  --         0      1,685,804       make signoff's ECO level, --release: PASS; OPEN
 r04    6f75be4   bench        --         --          --      --         --     --              ECO bench: 30 of 30, 15 of 20; 5 not visible
+r05    6acc0ab+  bench        --         --          --      --         --     --              est_tail over the 16-cycle bound: 41 trials
 =====  ========  ===========  =========  ==========  ======  =========  =====  ==============  =========================================
 
 A commit with a plus sign is that commit with the units of its hour still
@@ -123,4 +124,5 @@ The records are titled by run: "r01: first synthesis and the lane count",
 "e23, s13, v08 and r6: both levels built anew and signed off",
 "e24, v09, s14 and r7: ECO revision 2 under one make signoff",
 "r04: control survivors of the ECO bench",
-"v10, s15 and r8: shift-mode sizing and release 1.3".
+"v10, s15 and r8: shift-mode sizing and release 1.3",
+"r05: est_tail swept over the whole allowed tail".

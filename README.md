@@ -172,11 +172,13 @@ Open:
 - No ECO test loses the reset of ERR_MAX's committed or ensemble copies
   alone: every ensemble after a reset needs a commit, which overwrites
   them, and the bench may not reach inside the design to read them.
-- The est_tail case counts a trial as inside the transform's tail when
-  the discard shows on SPI_IRQ at most four cycles before ENS_READY rises,
-  a figure measured on this RTL at the pins; the interface specification
-  bounds the tail only at 16 cycles, so a longer tail would need the
-  sweep widened.
+- Release 1.3's bench swept est_tail only over the four-cycle tail that
+  this RTL shows at the pins. From the commit after 6acc0ab the sweep
+  covers the specification's bound of 16 cycles between EST_BUSY falling
+  and ENS_READY rising (runs record r05); release 1.3's sign-off runs (r8)
+  ran the narrower sweep. B's samples hold off A's last reads, so B never
+  ends at some cycles after the hand-over (0 to 3, 8 to 10 and 15 to 17
+  cycles after it on this RTL are reached).
 - v08's first ECO round, before repair, reads setup -1.784 ns (TNS -23.52)
   at slow, while v07's record gives -1.858 ns (TNS -23.8) for the same
   scripts on the same start; v07's logs are gone and the cause was not
