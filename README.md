@@ -135,11 +135,11 @@ over 17 ns (the clock check of e22; specification section 7.2).
 CI (`.ci/run` in a fresh clone, empty HOME, NUM_THREADS=4) passed at
 564ad43 in 15 min 31 s, at 70d8ac5 (release 1.2) in 12 min 37 s, at
 0577bfb in 17 min 27 s, at 00ff207 in 20 min 36 s, at b7c7f19 in 14 min
-2 s and at 2741b87 (release 1.3) in 14 min 46 s, each beside other runs on
-the same machine. It runs ECO revision 2's patched model and bench
+2 s, at 2741b87 (release 1.3) in 14 min 46 s and at a53a785 in 15 min 53
+s, each beside other runs on the same machine. It runs ECO revision 2's patched model and bench
 (`signoff run signoff/loksa_eco2.toml --only lock,design,bench`), the chain
 check on the stitched database and the chain table's bad-input test. The
-commits after 2741b87 change records and documents only.
+commits after a53a785 change records and documents only.
 
 Closed: the specification, the reference model, the RTL of every unit with
 all nine SRAMs, the testbench with coverage and both mutant bars, the
